@@ -10,17 +10,17 @@ Every link is valid/ready. A transfer happens at a rising edge of its clock when
 
 Every output of the block leaves from a flip-flop, and no path runs combinationally from an input to an output. A ready that the block receives (``lsu_req_ready``, ``lsu_sdata_ready``, ``mdu_req_ready``, ``axi_bready``, ``axi_rready``) is used in the same cycle to hold the output register behind it. Inbound links (``fe_``, ``lsu_resp_``, ``mdu_resp_``, the AXI address and write channels) are captured in two-entry skid buffers, so the ready that the block drives comes from a register and may be high in a cycle in which the block could not otherwise take a transfer.
 
-Port budgets are given as a share of the period of the port's clock, measured from the mean clock arrival at the block's registers:
+Port budgets are given as a share of the period of the port's clock, measured from the mean clock arrival at the block's registers. The share is the neighbour's part of the cycle: an input arrives that late, and an output must be valid that early before the next edge. On the LSU, for example, an input arrives at 562.5 ps and an output must be valid by 687.5 ps.
 
-========================= ============ ================= =================
-Interface                 Clock        Input arrives by  Output valid by
-========================= ============ ================= =================
-Front end (``fe_``)       ``clk``      40%               40%
-LSU (``lsu_``)            ``clk``      45%               45%
-MDU (``mdu_``)            ``clk``      55%               55%
-AXI4-Lite (``axi_``)      ``axi_clk``  35% of 2.5 ns     35% of 2.5 ns
-Reset and scan            own clock    40%               40%
-========================= ============ ================= =================
+========================= ============ ==================================
+Interface                 Clock        Neighbour's share (input, output)
+========================= ============ ==================================
+Front end (``fe_``)       ``clk``      40%
+LSU (``lsu_``)            ``clk``      45%
+MDU (``mdu_``)            ``clk``      55%
+AXI4-Lite (``axi_``)      ``axi_clk``  35%, also for ``axi_rst_n``
+``rst_n`` and scan        ``clk``      40%
+========================= ============ ==================================
 
 Clocks, resets and scan
 -----------------------

@@ -1,0 +1,539 @@
+Wattrelos-ISU specification
+===========================
+
+Wattrelos-ISU is the issue and integer-execute back end of an RV32IM efficiency core. The die carries 32 of these cores, and they run storage and data-movement firmware in which pointer-chasing loads dominate. The core stays in order, but we let the instructions that compute load and store addresses run ahead of a consumer that is stalled on a slow load. We find those instructions with a PC-indexed slice table and steer them into a second in-order queue, which is the load slice core of *Implementing the Load Slice Core on a RISC-V based microarchitecture* (sections 2.2.3 to 2.2.6) built on a renamed pipeline.
+
+Every port, field, encoding, register and fixed latency is given in the interface document, and the outcome wherever two requests meet is given there too. That document is the contract for the testbench and the reference model. This one explains how the block meets it, how it is laid out and why it has the sizes it has. The block is closed in the ASAP7 kit for the A stepping and brought to a faster clock by a timing ECO for the B stepping. Nothing has been synthesized, placed or measured yet, so every size, margin and cell count below is planned.
+
+Normal operation
+----------------
+
+Each cycle the front end can hand us a pair of decoded instructions with their PCs, and slot 0 is always the older. We rename both, look their PCs up in the slice table and steer each into one of two 16-entry in-order queues. Loads, store addresses, FENCE, FENCE.I and the instructions that the slice table marks go to the bypass queue. Everything else goes to the main queue. A store is split in two, with its address in the bypass queue and its data in the main queue.
+
+Up to two instructions issue each cycle, to two ALUs and an address pipe. The two queue heads are considered first, oldest first between them, and the entry behind a head takes only a slot that the heads leave free. So when the main queue waits for the data of a load, the bypass queue can still issue the next load and the instructions that compute its address. In the load slice core only the two heads are considered and the bypass head always wins (*Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 3.3). We pick by age instead, so that a long run of bypass work cannot hold back an older main-queue head. Renaming and a scoreboard keep every result right whatever order the two queues issue in (*Superscalar and Out-of-Order Execution*, section "Register Renaming"), and the commit buffer retires up to two instructions a cycle in program order, so exceptions stay precise.
+
+The slice table is trained as the program runs. When a load, a store address or a marked instruction dispatches, a producer table tells us which PC last wrote each of its address sources, and we write those PCs into the slice table. The next time round a loop those producers are marked, and they train their own producers in turn, so the slice grows backward by one level per iteration. Steering is a performance hint only. A wrong or missing mark changes the queue that an instruction waits in, never its result.
+
+Multiply, divide and every memory access are done by neighbouring blocks. We send them requests through request buffers and take their results on a third register-file write port that the two share. Configuration and eight event counters sit behind an AXI4-Lite slave on its own clock. On independent code we dispatch, issue and retire two instructions a cycle.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - D0
+     - The pair is taken from the front-end port and held in the input register.
+   * - D1
+     - The two PCs address their slice-table banks. The map table and the producer table are read, dependences inside the pair are resolved, and the writes that the pair in D2 is making (map table, free list, producer table and marks) are forwarded.
+   * - D2
+     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes go to the banks.
+   * - I
+     - Up to two instructions are selected against the scoreboard, the units and the request-buffer credits. Each one broadcasts its destination, so its consumers are ready in the next cycle.
+   * - R
+     - The register file is read on four ports and every operand picks its bypass source.
+   * - X
+     - The ALUs compute, branches resolve and the address pipe forms addresses. A mispredict sends its redirect. The done bit is set at the end of the cycle.
+   * - W
+     - The result is written into the register file. A read in the same cycle sees it.
+   * - C
+     - Up to two done entries retire from the head of the commit buffer. Their old physical registers go back to the free list, and retired stores are released on ``lsu_commit``.
+
+Branches, JAL and JALR always go to the main queue, whatever their mark, so control transfers resolve in program order and only the oldest mispredict can reach the front end. An MDU operation issues from an ALU slot and leaves on the MDU port. The data half of a store also issues from an ALU slot, which passes its ``rs2`` to the store-data buffer. Loads, store addresses and both fences go through the address pipe, so the LSU sees them in program order. ECALL, EBREAK and instructions flagged illegal or with a fetch fault are not executed, and they trap when they reach the head of the commit buffer.
+
+Issue, the scoreboard update and the bypass select close in one cycle, because a dependent ALU operation must issue in the cycle after its producer. This is the wakeup and select loop of *Rethinking Dynamic Instruction Scheduling and Retirement for Efficient Microarchitectures*, section 2.2.2, cut down to four candidates. That loop runs from the queue heads across the register file to the ALUs and back. It is the hardest path in the block, so ``issue_select`` and ``scoreboard`` are designed and timed first. The three bypass sources are the two ALU result registers and the result register of write port 3, which carries load data and MDU results.
+
+A dependent pair
+~~~~~~~~~~~~~~~~
+
+Take the pair ``add a0, a1, a2`` and ``sub a3, a0, a4``, taken at the port in cycle 10 with ``a1``, ``a2`` and ``a4`` ready. In D1 we see that ``sub`` reads the register that ``add`` writes in the same pair, so ``sub`` gets the physical register that ``add`` is given in D2. Both go to the main queue.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Cycle
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - ``add``
+     - D0
+     - D1
+     - D2
+     - I
+     - R
+     - X
+     - W, C
+     -
+     -
+   * - ``sub``
+     - D0
+     - D1
+     - D2
+     -
+     - I
+     - R
+     - X
+     - W, C
+     -
+   * - ``fe_retire_valid``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``add``
+     - ``sub``
+
+``add`` issues in cycle 13 and broadcasts its destination, so ``sub`` is ready and issues in cycle 14. In its X cycle ``sub`` takes ``a0`` from the result register of the ALU that ran ``add``. Each instruction retires in its W cycle and shows on ``fe_retire_valid`` one cycle later, because that output is registered.
+
+Learning a slice
+~~~~~~~~~~~~~~~~
+
+This loop sums two streams. The load at 0x200 misses often and its consumer at 0x204 holds up the main queue. The load at 0x210 takes its address from a short chain of ALU work, and we would like it to overlap the first load.
+
+.. code-block:: text
+
+   0x200  lw   t2, 0(a2)       slow load
+   0x204  add  t3, t3, t2      waits for the slow load
+   0x208  slli t0, a1, 2
+   0x20c  add  t1, a0, t0
+   0x210  lw   t4, 0(t1)
+   0x214  add  t5, t5, t4
+   0x218  addi a1, a1, 1
+   0x21c  bne  a1, a3, 0x200
+
+The pairs start at 0x200, 0x208, 0x210 and 0x218, and their PCs fall in banks 0 to 7 of row 8, so no training write in this loop meets a lookup in its bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Iteration
+     - Trained in D2
+     - Steered to the bypass queue
+   * - 1
+     - 0x20c, the producer of ``t1``, by the load at 0x210
+     - the two loads
+   * - 2
+     - 0x208, the producer of ``t0``, by the marked add at 0x20c
+     - the loads and 0x20c
+   * - 3
+     - 0x218, the producer of ``a1``, by the marked shift at 0x208
+     - the loads, 0x20c and 0x208
+   * - 4 on
+     - nothing new
+     - the loads, 0x20c, 0x208 and 0x218
+
+In the first three iterations the load at 0x210 still waits for something that sits in the main queue behind the add at 0x204. From the fourth iteration on, its whole slice is in the bypass queue, so it issues while the add at 0x204 still waits for the slow load, and the two loads overlap. How far the bypass queue can run ahead is then limited by the free physical registers and the commit buffer. The reference walks a similar loop in *Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 2.2.8.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 33 15
+
+   * - Unit
+     - Modules
+     - Cells
+   * - Issue select and scoreboard
+     - ``issue_select``, ``scoreboard``
+     - 2,000
+   * - Register file, ``PHYS_REGS`` by 32 bits, 4 read and 3 write ports, flip-flops with a clock gate per row
+     - ``register_file``, ``operand_bypass``
+     - 12,000
+   * - Two in-order queues, two writes and two head reads each
+     - ``issue_queue`` (two instances)
+     - 11,000
+   * - Rename: map table, retirement map, free list
+     - ``rename_map``, ``free_list``
+     - 2,500
+   * - Producer table
+     - ``producer_table``
+     - 3,000
+   * - Slice-table control: lookup, tag compare, training arbitration, clearing sweep
+     - ``slice_table``, ``slice_bank`` (16)
+     - 1,500
+   * - Dispatch: input register, steering, stalls
+     - ``dispatch``
+     - 1,500
+   * - Execute: two ALUs with branch resolution, address pipe
+     - ``alu`` (two), ``address_pipe``
+     - 4,000
+   * - Commit-buffer control, completion state, retire
+     - ``commit_buffer``, ``commit_bank`` (4), ``retire``
+     - 3,000
+   * - LSU and MDU ports, write-port 3 arbitration
+     - ``lsu_port``, ``mdu_port``
+     - 1,500
+   * - AXI4-Lite slave, configuration registers, event counters
+     - ``axi_lite_slave``, ``config_regs``, ``event_counters``
+     - 3,500
+   * - Wrappers for the clock gate and the two macros
+     - ``clock_gate``, ``sram_64x28``, ``regfile_32x46``
+     -
+   * - Total before buffering, clock tree and scan
+     - top module ``wattrelos``
+     - 45,500
+
+These are estimates from the plan. Buffering, the clock tree and scan bring the total to about 50,000 placed cells. Each physical register costs about 250 cells, so ``PHYS_REGS`` is the knob that moves the size most. We count the cells at the first synthesis and then set ``PHYS_REGS``, within the range derived below, to come nearest that total. The block is one flat level. The one-cycle issue loop runs from the queue heads through the register file to the ALUs, so any partition boundary would cut it.
+
+Memories
+--------
+
+Slice table
+~~~~~~~~~~~
+
+The slice table has 1,024 entries in 16 single-port ``fakeram7_64x28`` banks, each behind an ``sram_64x28`` wrapper, with one entry in each 28-bit word. PC[5:2] selects the bank and PC[11:6] the row, so the two PCs of a sequential pair always fall in different banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - [19:0]
+     - Tag, PC[31:12]
+   * - [20]
+     - Valid
+   * - [27:21]
+     - Written as 0 and ignored on read
+
+A lookup hits when the word is valid and its tag matches. For example, PC 0x0000_120c reads row 8 of bank 3 and is marked when that word holds tag 0x00001 with its valid bit set.
+
+Each cycle the table serves the two lookups of the pair in D1 and up to two training writes from the pair in D2. A single-port bank does one access a cycle, and a bank is given out in this order:
+
+1. The clearing sweep, while it runs, takes every bank.
+2. A training write whose PC equals the PC of a lookup in the same bank takes the bank, and that lookup is reported as marked.
+3. The lookup of slot 0, then the lookup of slot 1. When both lookups fall in one bank, slot 1 is steered as unmarked.
+4. Training writes, older candidate first.
+
+A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a loop of two pairs, the pair in D2 trains a PC of the pair that is just then in D1, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow.
+
+Training candidates come from the producer table, which holds, for each of ``x1`` to ``x31``, PC[31:2] of the instruction that last wrote it at dispatch and whether that instruction was marked. A load or a store gives one candidate, the producer of its base register. A marked instruction gives the producer of each source that it reads. So a pair has at most four candidates for the two write slots, and they are taken oldest first: slot 0 before slot 1, and ``rs1`` before ``rs2``. A producer that was itself marked already has a valid entry, so it is not written again. A register with no producer since the last core reset gives no candidate. A flush leaves the producer table as it is, since a wrong-path producer can at worst train an entry that is never used.
+
+The macros have no reset, so the valid bits are cleared by a sweep. It starts when a core reset ends and on a COMMAND write, and it writes one row of every bank invalid each cycle, so the whole table in 64 cycles. During the sweep lookups miss, and training writes are dropped without being counted. The front-end port keeps accepting, and the instructions dispatched meanwhile are steered as unmarked.
+
+Commit buffer
+~~~~~~~~~~~~~
+
+The commit buffer has 64 entries in four ``fakeregfile_32x46`` macros, each behind a ``regfile_32x46`` wrapper with one read and one write port. An entry's static fields need more than one 46-bit word, so each entry spans a pair of banks as a 92-bit word, and the row is the entry index without its lowest bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Entries
+     - Bits of the entry
+   * - 0
+     - even
+     - [45:0]
+   * - 1
+     - even
+     - [91:46]
+   * - 2
+     - odd
+     - [45:0]
+   * - 3
+     - odd
+     - [91:46]
+
+Entries are allocated in order, so a pair always takes one even and one odd entry. Dispatch writes at most one entry of each parity a cycle and commit reads one of each, so every bank sees at most one write and one read a cycle. The banks hold the fields that are fixed at dispatch: the PC, ``rd``, the new and old physical registers and the kind of instruction. Commit reads the head a cycle ahead of need and never uses a word read in the cycle in which it was written, so we don't depend on the macro's read-during-write behaviour.
+
+Everything that changes after dispatch is kept in flip-flops: the done bit, the fault bit, the cause and the mispredict flag of every entry, one register for the target of the oldest mispredict and one for the value of the oldest fault. These are written at completion by the ALUs, the address pipe and write port 3 in the same cycle, which the macros' single write port could not take.
+
+The kit ships no simulation model that matches the Liberty of either macro, so we write our own for the testbench.
+
+Redirects, flushes and traps
+----------------------------
+
+Mispredicts
+~~~~~~~~~~~
+
+A branch is resolved in X. When it is mispredicted we send ``fe_redirect_valid`` with the correct next PC in the next cycle and set the redirect-pending bit. While the bit is set, ``fe_ready`` is low, and no later mispredict from X sends a redirect, so a younger branch on the wrong path cannot redirect the front end a second time. The older instructions keep executing. When the branch retires, the back end flushes: both queues, the request buffers and every younger commit-buffer entry are emptied, the map table is restored from the retirement map, the free list is rebuilt, and the bit is cleared. ``lsu_flush`` and ``mdu_flush`` are high for one cycle after the flush, and any response taken in the flush cycle or in the cycle with the flush outputs high is discarded.
+
+A flush wins over a redirect in the same cycle. Say a trap at commit flushes in the cycle in which a younger branch resolves as mispredicted. If that branch still redirected, it would set the pending bit, it would never retire, and ``fe_ready`` would stay low for ever.
+
+The redirect-pending bit blocks only redirects from X. A FENCE.I redirect at commit is always sent, and the FENCE.I's own flush clears the bit. Without that, a mispredicted branch younger than a waiting FENCE.I would set the bit first. If the bit then blocked the FENCE.I redirect and stayed set, the core would hang with ``fe_ready`` low. If the flush cleared it without a redirect, the front end would carry on from the branch target and skip the instructions after the FENCE.I.
+
+Traps
+~~~~~
+
+Faults are recorded when an instruction completes and taken when it reaches the head of the commit buffer, in program order. The trapping instruction does not retire. We flush as for a mispredict, clear the redirect-pending bit and raise ``fe_trap_valid`` for one cycle. A trap and a FENCE.I redirect never leave in the same cycle. The causes and values are listed in the interface document.
+
+Stores and the flush
+~~~~~~~~~~~~~~~~~~~~
+
+A store is done only when the LSU has answered its address and has taken its data, with ``lsu_sdata_valid`` and ``lsu_sdata_ready`` both high. Data that is still in our own store-data buffer does not count. This lets a flush empty every request buffer. If a store could retire with its data still in our buffer, the flush would either lose a retired store's data or, if the buffer were kept, send a wrong-path store's data later.
+
+A store that retires is released on ``lsu_commit`` in the next cycle, and the LSU writes released stores to memory in order. ``lsu_commit`` takes effect before ``lsu_flush`` in the same cycle. The two meet whenever a store retires in the cycle in which a younger instruction flushes, as a mispredicted branch or a trap right behind it can. For example, a store and a mispredicted branch behind it retire together in cycle 40 and the flush follows in that cycle, so in cycle 41 ``lsu_commit`` releases the store while ``lsu_flush`` is high. The store has retired, so it must survive.
+
+FENCE and FENCE.I
+~~~~~~~~~~~~~~~~~
+
+FENCE and FENCE.I go through the bypass queue and the address pipe to the LSU, in order with the loads and store addresses, so no younger load can pass a fence. The LSU answers a fence once it has ordered it against every earlier access.
+
+FENCE.I then waits at the head of the commit buffer until every released store is visible, because the front end must not fetch code that an older store is still writing. We register ``lsu_drained`` at entry and use only a registered 1 that was sampled in a cycle after the last cycle with a non-zero ``lsu_commit``. The LSU for its part holds ``lsu_drained`` low from the cycle after a non-zero ``lsu_commit`` until the stores so released are visible. For example, when ``lsu_commit`` releases a store in cycle 60, the LSU drives ``lsu_drained`` low from cycle 61 until the store is visible. A 1 that it drove in cycle 60, before it had seen the release, is stale and we never use it. Otherwise the FENCE.I could retire on that 1 and the front end would fetch stale code. Once the value is usable, FENCE.I retires, flushes and sends a redirect to its own PC plus 4 with ``fe_redirect_sync`` set.
+
+The front end after a flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fe_ready`` is low in every cycle in which ``fe_trap_valid`` or ``fe_redirect_valid`` is high. The front end offers only instructions of the new path from the next cycle on. Without this, the pair that the front end was still offering from the old path could be taken in the cycle in which it learns of a trap or a FENCE.I flush, after the flush that should have removed it. A pair taken in the cycle in which we flush is discarded.
+
+Resets
+------
+
+Resets are synchronous, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset pin is registered once by its own clock where it enters, and a domain is in reset in every cycle in which that register is asserted. Every ready output is its own register ANDed with the inverse of that reset register, so no port accepts a transfer while the logic behind it is in reset, including the first cycle, when the ready register may still be high. In the first cycle after the reset register falls the ready outputs are high, so an access offered in that cycle completes. The exact cycles, and every output held during reset, are given in the interface document.
+
+A core reset alone clears the back end, the event counters and, by the sweep, the slice table. ``lsu_flush`` and ``mdu_flush`` stay high through it, so the neighbours drop every request that they had accepted. Otherwise a divide accepted before the reset could return afterwards and write a physical register that had since been given to another instruction, or an unreleased store could be written later. AXI keeps working during a core reset, counters read as zero and writes to them are dropped.
+
+An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and a response pending when it started is lost.
+
+Clocks and scan
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.25 ns
+     - Core clock, function mode. One tree from the west edge, with the 20 macros hung on the register tree rather than on a tree of their own
+   * - ``axi_clk``
+     - 2.5 ns
+     - AXI4-Lite clock, function mode. A small tree on the west side
+   * - both pins
+     - 10 ns
+     - Scan shift, with ``scan_en`` high
+
+``axi_clk`` is half the core clock and synchronous to it, and the chip delivers the rising edges of both aligned at our pins. There are no asynchronous domains in function mode, so we put no synchronizers between the two clocks. Every path between them is timed as an ordinary synchronous path, over one core period, and we take no multicycle or false path between them. The AXI ports are timed against ``axi_clk`` itself, the clock that drives them at the boundary.
+
+Clock gates sit behind the ``clock_gate`` wrapper on the register-file rows, the queue entries and the event counters. Each has its test enable on ``scan_en``, so every gate is open during shift.
+
+Every flip-flop is scanned. There are eight chains, 0 to 6 on ``clk`` and 7 on ``axi_clk``, so no chain changes clock and none needs a lockup latch. They are stitched by location after placement. Until then the scan ports stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle with an aspect ratio of 1.4:1 at 48% starting utilization. It is fixed at RTL freeze from the measured area, and until then we size it from the estimate under Area and outline. Each interface has its own edge, facing its neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ``fe_`` (front end)
+   * - East
+     - ``lsu_`` (load-store unit)
+   * - South
+     - ``mdu_`` (multiply/divide unit)
+   * - West
+     - ``axi_``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The logic follows the data flow from north to south. Dispatch, rename and the producer table sit under the front-end pins, then the two queues, issue select and the scoreboard, then the register file and bypass, the two ALUs, the address pipe toward the LSU on the east, and the MDU port on the south. Retire sits in the north-west beside the commit-buffer banks, and the AXI slave, the configuration registers and the counters sit on the west side near their pins.
+
+.. code-block:: text
+
+                              north: fe_
+      +------------------------------------------------------------+
+      | S   C C C C     S       S       S        S                 |
+      |                 dispatch, rename, producer table           |
+      | S   retire      main queue      bypass queue            S  |
+   W  |                 issue select, scoreboard                   |  E
+      | S   AXI slave   register file  [KO]  address pipe       S  |
+      |     config      and bypass           LSU port              |
+      | S   counters    ALU 0  ALU 1  MDU port                  S  |
+      |       S        S        S        S        S                |
+      +------------------------------------------------------------+
+                              south: mdu_
+
+      S slice-table bank, C commit-buffer bank, KO keep-out
+
+The slice-table banks ring the logic, five on the north edge, five on the south and three on each side, each a few microns in from the core edge. Every pin of ``fakeram7_64x28`` is on its west edge on M4, and its M4 supply stripes run horizontally. We use only R0, with the pins to the west, and MY, with the pins to the east. Both keep the M4 stripes horizontal, so the vertical M5 straps cross and connect them. R90 would turn the stripes parallel to M5, and the grid could not reach them. So the side banks face the centre, and the north and south banks face the vertical centre line, since no legal orientation turns their pins to the south or the north.
+
+The commit-buffer banks sit in the north-west, between rename, which writes them, and retire, which reads them. The register file and the bypass wrap the keep-out on its west and south sides.
+
+The keep-out is 12 by 12 um with its south-west corner at the centre of the core. It holds the chip's thermal and process monitor, which the chip floorplan places over this core's hot spot. It blocks cells and routing on M1 to M4, so the register-file read ports and result buses, which want that area most, route around it or above it on M5 to M7. It is also where congestion is most likely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Use
+   * - M1, M2
+     - Standard-cell rails, which stop at the keep-out, and signals.
+   * - M3, M4
+     - Signals. The macros' supply pins are on M4.
+   * - M5, M6
+     - Straps, which also cross the macros' M4 supply pins, and signals.
+   * - M7
+     - Signals, and the grid's via stacks only.
+   * - M8, M9
+     - Straps from the top, where the block's supply pins lie.
+
+Macro and pin placement, the grid and the keep-out will be written as scripts that find their objects by query.
+
+Sizes and margins
+-----------------
+
+Issue latency
+~~~~~~~~~~~~~
+
+An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. Only an MDU operation can, while older MDU operations take the MDU port first.
+
+That leaves two cycles of the budget spare. We plan no stage in them now. If the wire to the far slice-table banks does not close within D1 and D2, a repeater stage can be added, and the latency table of the interface document then changes with it.
+
+Physical registers and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``x0`` needs no physical register, so 31 are always mapped and the rest are free for renaming. A register given out in D2 cannot be given out again for six cycles, from D2 through retire of the instruction that frees it and back through the free list. At two instructions a cycle, renaming therefore holds 12 registers beyond the mapped ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PHYS_REGS``
+     - Free
+     - Held by renaming
+     - Left for queueing
+     - ALU rate a cycle
+   * - 40
+     - 9
+     - 12
+     - none
+     - 1.5
+   * - 44
+     - 13
+     - 12
+     - 1
+     - 2
+   * - 48
+     - 17
+     - 12
+     - 5
+     - 2
+
+We plan 48. Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load holds its registers far longer, so on load-heavy code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, against a floor of 1.98.
+
+Setup
+~~~~~
+
+Setup is signed off at SS, 0.63 V and 100 C. The core period less 40 ps of setup uncertainty leaves 1.21 ns, and the 5% OCV derate on the data path leaves about 1.15 ns of delay before derating for clock-to-output, logic, wire and setup. The A flow repairs to 50 ps of positive slack rather than to zero, which is the difference between the A and B periods. A path that closes with that margin, about 1.10 ns before derating, already meets the B period in the A database, and the ECO is left with the paths that the A flow could not bring that far.
+
+Hold
+~~~~
+
+Hold is checked at FF as well as SS, with 8 ps of hold uncertainty. The macros' inputs need about 50 ps of hold each, so hold repair must cover the paths into the macros as well as those between flip-flops.
+
+Port budgets
+~~~~~~~~~~~~
+
+The interface document gives each port's budget as the share of its clock period that the neighbour uses. An input reaches our pin that long after the clock edge, and an output must reach our pin early enough to leave the neighbour that long before the next edge. Our side has the rest of the period, less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Neighbour's share
+     - Ours
+   * - ``fe_``
+     - ``clk``
+     - 500 ps
+     - 710 ps
+   * - ``lsu_``
+     - ``clk``
+     - 562.5 ps
+     - 647.5 ps
+   * - ``mdu_``
+     - ``clk``
+     - 687.5 ps
+     - 522.5 ps
+   * - ``axi_``, including ``axi_rst_n``
+     - ``axi_clk``
+     - 875 ps
+     - 1,585 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500 ps
+     - 710 ps
+   * - every port in shift mode
+     - shift clock
+     - 4,000 ps
+     - 5,960 ps
+
+Every output leaves a flip-flop and every inbound link enters a skid buffer, so the only logic at a port is a received ready holding the output register behind it. The tightest budget, ours on the MDU port, is far more than that needs.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The placed cells estimated under Units take about 6,800 um². The slice-table banks at 14.63 by 6.0 um and the commit-buffer banks at 6.08 by 16.8 um add about 1,800 um². Divided by the starting utilization, that gives a core of about 17,900 um², and the aspect ratio makes it about 158 by 113 um.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flip-flops and the clock tree use LVT, and SLVT goes only onto critical paths. We hold SLVT to 15% of the cells at the A stepping under the 25% cap. Even if every instance that the ECO touches became SLVT, the count would stay near 20%, so the ECO keeps room under the cap.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail. The block is one flat level, so the limit is not shared out further inside it. We use 0.3 mW for each slice-table bank and 0.5 mW for each commit-buffer bank, so the macros draw 6.8 mW. The ring spreads the slice-table load around the outline. The commit-buffer banks draw more each and sit together in the north-west, so that corner carries the densest macro load. The cell power comes from the activity of the ``test=workload`` run.
+
+The B stepping
+--------------
+
+The netlist freezes at 800 MHz for the A stepping. The B stepping starts from the routed A database and reaches 833 MHz, a period of 1.20 ns, in timing ECO rounds. Each round is a script that swaps threshold voltages, resizes and buffers, and none moves the outline, the pins, the macros, the grid or the clock tree. The rounds together add, resize or move at most 5% of the instances. Each round is proved equivalent to the frozen netlist, signed off with the B configuration and logged with WNS, TNS and the instances it touched.
+
+Test plan
+---------
+
+A Python reference model writes the expected retire trace for each case in ``tests/cases/``. The self-checking SystemVerilog testbench is being written from this document and the interface document by someone other than the RTL's author. It drives models of the front end, the LSU, the MDU and an AXI master, and it checks every retire, register write and port transfer against the model. Issue is not visible at the ports, so the bench measures issue latency from ``lsu_req_valid`` and ``fe_retire_valid`` through the fixed latencies in the interface document. Steering is not checked against a queue, but the ``bypass_dispatched``, ``training_written`` and ``training_dropped`` counters show it over AXI.
+
+Each behaviour maps to a run of the top-level testbench, named by its plusargs. The bench is being written and no run exists yet, so every run below is planned. The runs together are kept short, because the gate-level and mutation checks repeat them many times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Behaviour checked
+   * - ``test=workload``
+     - Sustained independent ALU code at the chosen ``PHYS_REGS``. Prints ``FIGURE sustained_ipc`` and gives the activity for power.
+   * - ``test=latency``
+     - Port-to-issue latency of loads and ALU operations into an empty queue with ready operands, while the main queue is busy. Prints ``FIGURE issue_latency``, checked against the issue-latency limit.
+   * - ``test=pointer_chase``
+     - Slice training on pointer-chasing loops, including a loop of two pairs in which the training write and the lookup meet on one PC, and the loop in this document. The marked instructions reach the bypass queue within the expected iterations, seen on the counters and on the order of ``lsu_req``. Lookups and training writes also meet in one bank.
+   * - ``test=mispredict``
+     - Back-to-back mispredicts, a younger wrong-path branch, a trap older than a mispredict in the cycle it resolves, and a store retiring together with a mispredicted branch so that ``lsu_commit`` and ``lsu_flush`` meet. ``fe_ready`` is low in every cycle with ``fe_trap_valid`` or ``fe_redirect_valid`` high, and no old-path pair is taken after a flush.
+   * - ``test=backpressure``
+     - Random back-pressure on every link and contention on write port 3, with flushes while store data waits in our buffer. No transfer is lost or doubled.
+   * - ``test=fence``
+     - LSU request order around FENCE, a store then FENCE.I with a slow drain, an ``lsu_drained`` that is still high in the cycle of a release, and a mispredicted branch younger than a waiting FENCE.I. ``fe_ready`` is low in the cycle of the FENCE.I redirect.
+   * - ``test=dependent_pairs``
+     - Dependences inside a pair and between back-to-back pairs that write and read the same registers, and the one-cycle issue of a dependent ALU operation.
+   * - ``test=core_reset``
+     - A core reset alone in mid-traffic with loads, stores and divides in flight. No ready is high in reset, AXI keeps working, an access in the first cycle after reset completes, and the clearing sweep runs.
+   * - ``test=axi_reset``
+     - An AXI reset alone in mid-traffic while the core runs. No AXI channel is ready in reset, and an access in the first cycle after it completes.
+   * - ``test=axi_registers``
+     - Every register, the counter snapshot and clear, a COMMAND sweep, unmapped addresses and the AXI meeting cases.
+   * - ``test=random``
+     - Random RV32IM programs against the reference model, with random back-pressure, traps and fences.
+
+A floorplan check, a short script planned for CI, holds the placed design to the outline, the utilization, the keep-out, the pin sides, the macro orientations, the scan chains and the routing layers. Timing, the power grid and IR drop are sign-off checks.
