@@ -14,10 +14,12 @@ model = ["sim/macros/fakeram7_64x28.sv"]
 name = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.sv"]
 
+# Function: scan_en held at 0, clk at 1.25 ns and axi_clk at 2.5 ns
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# Scan shift: scan_en held at 1, both clock pins at 10 ns
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]

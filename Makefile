@@ -1,0 +1,82 @@
+DESIGN := wattrelos
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+CLOCK_PERIOD_PS := 1250
+PYTHON ?= python3
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+include flow/config.mk
+
+export DESIGN BUILD THREADS CLOCK_PERIOD_PS RTL_FILES PLATFORM_DIR
+export TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
+export SYNTH_LIBS SYNTH_ABC_SCRIPT SYNTH_DONT_USE SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_TIE_HIGH SYNTH_TIE_LOW
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN RING_INSET MACRO_HALO KEEPOUT_SIZE TAP_CELL TAP_DISTANCE
+export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER
+export PLACE_DENSITY SETUP_MARGIN_PS DONT_USE
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
+CHECK_FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
+
+# Each stage runs under time, with its log in logs/ and its reports in reports/
+define run
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1): $(BUILD)/logs/$(1).log"
+	@/usr/bin/time -v -o $(BUILD)/logs/$(1).time $(2) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
+endef
+
+.PHONY: all synth floorplan pdn place image stages check-floorplan check-floorplan-fails bench early ci
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/config.mk
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+	$(PYTHON) scripts/cell_count.py $(BUILD)/reports/synth_stat.json $(BUILD)/reports/synth_cells.txt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/config.mk
+	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)
+	$(call run,4_place,$(OPENROAD) flow/place.tcl)
+	$(PYTHON) scripts/stage_report.py $(BUILD)
+
+stages:
+	$(PYTHON) scripts/stage_report.py $(BUILD)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/4_place.odb
+	$(CHECK_FLOORPLAN) $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb
+
+# The same check must fail on a bank turned R90 and on a missing database
+check-floorplan-fails: $(BUILD)/4_place.odb tests/rotated_macro.tcl
+	$(OPENROAD) tests/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
+	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/rotated_macro.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/rotated_macro.check 2>&1; \
+	  then echo "check-floorplan passed a bank turned R90"; exit 1; fi
+	@grep "^FAIL macro orientation" $(BUILD)/tests/rotated_macro.check
+	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/missing.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/missing.check 2>&1; \
+	  then echo "check-floorplan passed a missing database"; exit 1; fi
+	@grep "^FAIL input" $(BUILD)/tests/missing.check
+	@echo "check-floorplan fails as it should on both bad inputs"
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.odb
+
+ci: bench place early check-floorplan check-floorplan-fails
+
+# Layout picture of the placed design
+image: $(BUILD)/4_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl

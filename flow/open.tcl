@@ -1,0 +1,19 @@
+# Corners: SS for setup, FF for hold; the macros have one typical view for both
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Any warning while reading the constraints, such as a name that matches
+# nothing, stops the run
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc constraints/func.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages line]} {
+    error "constraints/func.sdc: $line"
+  }
+}

@@ -1,0 +1,43 @@
+read_db $::env(BUILD)/2_floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Core grid: M1 and M2 rails on the rows, M5 and M6 straps, and M8 and M9
+# straps from the top that carry the block's supply pins. The rows end at the
+# keep-out, so the rails do too.
+define_pdn_grid -name core -voltage_domains Core -pins $::env(SUPPLY_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M8 runs parallel to M6, so each M8 strap lies in the gap between two M6
+# pairs and joins the M5 straps that cross it by via stacks through M6 and M7.
+# M7 holds nothing else of the grid.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.749 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
+
+# The stock via arrays break the deck's cut spacing on V6 (45 nm) and V8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macros: their M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram7_64x28 fakeregfile_32x46} \
+  -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Every supply pin on the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(BUILD)/3_pdn.odb

@@ -1,0 +1,75 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/open.tcl
+source flow/pins.tcl
+
+read_db $::env(BUILD)/3_pdn.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_dont_use $::env(DONT_USE)
+
+# Pins follow the cells that they serve: a first placement without them, the
+# pins on their edges, then the timing-driven placement
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_block_pins
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# Setup repair at SS, with margin left for the 833 MHz ECO
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
+# Every endpoint constrained and clocked. The scan inputs (SI) stay open until
+# the chains are stitched, so only those unconnected pins may go untimed.
+estimate_parasitics -placement
+set problems 0
+foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set pins {}
+  foreach name [lrange $problem 1 end] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getNet] ne "NULL"} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] > 0 || [llength $problem] == 1} {
+    puts "[lindex $problem 0] [lrange $pins 0 9]"
+    incr problems
+  }
+}
+if {$problems > 0} {
+  error "timing checks found $problems kinds of unconstrained or unclocked paths"
+}
+
+write_db $::env(BUILD)/4_place.odb
+write_sdc $::env(BUILD)/4_place.sdc
+
+# Reports
+set reports $::env(BUILD)/reports
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/4_place_setup.rpt
+report_worst_slack -max -digits 1 > $reports/4_place_summary.rpt
+report_tns -max -digits 1 >> $reports/4_place_summary.rpt
+report_design_area >> $reports/4_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt

@@ -1,0 +1,779 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the programs below.
+
+Run from the repository root: python3 model/generate_cases.py
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from wattrelos_model import (  # noqa: E402
+    DATA_BASE, DATA_WORDS, DUMP_BASE, HANDLER_PC, IMAGE_WORDS, MASK32,
+    SLOW_BASE, Machine, Program, merge_images, shadow_branches,
+)
+
+COMMAND = "python3 model/generate_cases.py"
+OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+LIST_BASE = 0x0001_2000
+SCRATCH_BASE = 0x0001_2000
+SCRATCH_END = 0x0001_3000
+
+# Trace record types
+RECORD_RETIRE = 1
+RECORD_TRAP = 2
+RECORD_RETIRE_RUN = 3
+RECORD_LSU = 4
+RECORD_STORE_DATA = 5
+RECORD_MDU = 6
+RECORD_FLUSH = 7
+RECORD_COUNTS = 8
+RECORD_WINDOW = 9
+RECORD_START = 10
+RECORD_PREDICTOR = 11
+RECORD_IGNORE = 12
+RECORD_LOOP = 13
+
+DATA_REGISTERS = ["t0", "t1", "t2", "a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7",
+                  "s4", "s5", "s6", "s7", "s8", "s9", "s10", "s11", "gp", "tp", "sp"]
+ADDRESS_REGISTERS = ["s0", "s1", "s2", "s3"]
+IMMEDIATE_OPERATIONS = ["addi", "slti", "sltiu", "xori", "ori", "andi"]
+
+HANDLER = [
+    ("org", HANDLER_PC),
+    "handler:",
+    ("addi", "t5", "t5", 1),
+    ("jalr", "zero", "t6", 0),
+]
+
+
+def clear_registers():
+    """Register values are not defined after reset, so every program sets all of them first."""
+    return [("addi", f"x{register}", "zero", 0) for register in range(1, 32)]
+
+
+def dump(base=DUMP_BASE):
+    items = [("li", "t6", base)]
+    for register in range(1, 31):
+        items.append(("sw", f"x{register}", 4 * register, "t6"))
+    return items
+
+
+def random_word(rng):
+    return rng.getrandbits(32)
+
+
+def random_data(rng, start, end):
+    return {(address - DATA_BASE) >> 2: random_word(rng) for address in range(start, end, 4)}
+
+
+# Programs
+def workload():
+    rng = random.Random(1)
+    iterations = 80
+    operations = ["add", "sub", "sll", "slt", "sltu", "xor", "srl", "sra", "or", "and",
+                  "addi", "slti", "sltiu", "xori", "ori", "andi", "slli", "srli", "srai", "lui"]
+    items = clear_registers()
+    for register in range(1, 29):
+        items.append(("li", f"x{register}", random_word(rng)))
+    items.append(("li", "t4", iterations))
+    items.append(("nop",))
+    items.append("loop:")
+    body = [("addi", "t4", "t4", -1)]
+    recent = ["x29"]
+    while len(body) < 62:
+        name = rng.choice(operations)
+        rd = f"x{rng.randint(1, 28)}"
+        sources = [f"x{register}" for register in range(1, 29) if f"x{register}" not in recent[-6:]]
+        if name == "lui":
+            body.append(("lui", rd, rng.getrandbits(20)))
+        elif name in ("slli", "srli", "srai"):
+            body.append((name, rd, rng.choice(sources), rng.randint(0, 31)))
+        elif name in IMMEDIATE_OPERATIONS:
+            body.append((name, rd, rng.choice(sources), rng.randint(-2048, 2047)))
+        else:
+            body.append((name, rd, rng.choice(sources), rng.choice(sources)))
+        recent.append(rd)
+    items += body
+    items.append(("nop",))
+    items.append(("bne", "t4", "zero", "loop"))
+    items += dump()
+    program = Program(items + HANDLER)
+    prologue = (program.labels["loop"]) // 4
+    window = (prologue + 2 * 64, prologue + (iterations - 1) * 64)
+    return {"programs": [program], "data": {}, "window": window,
+            "note": "independent ALU code in a loop of 64, 80 iterations"}
+
+
+def latency():
+    rng = random.Random(2)
+    items = clear_registers() + [
+        ("li", "s0", 0x0001_0000),
+        ("li", "s1", 0x0001_0400),
+        ("li", "a1", 3),
+        ("li", "a0", 0x7FFF_FFFF),
+    ]
+    for register in ["t0", "t1", "t2", "a2", "a3", "a4", "a5", "a6", "a7", "s4", "s5", "s6"]:
+        items.append(("li", register, random_word(rng)))
+    fillers = ["t0", "t1", "t2", "a2", "a3", "a4", "a5", "a6", "a7", "s4", "s5", "s6"]
+    while len(items) % 2:
+        items.append(("nop",))
+
+    # Ready ALU work in the main queue, loads alone in the bypass queue
+    def alu_filler(index):
+        rd = fillers[index % len(fillers)]
+        source = fillers[(index + 5) % len(fillers)]
+        return ("xori", rd, source, rng.randint(-2048, 2047))
+
+    index = 0
+    for block in range(24):
+        offset = 4 * rng.randint(0, 255)
+        base = "s0" if block % 2 else "s1"
+        load = ("lw", "zero", offset, base)
+        if block % 2:
+            pairs = [[alu_filler(index), alu_filler(index + 1)], [alu_filler(index + 2), load]]
+        else:
+            pairs = [[alu_filler(index), alu_filler(index + 1)], [load, alu_filler(index + 2)]]
+        index += 3
+        for pair in pairs:
+            items += pair
+
+    # Main queue held behind a divide chain
+    for round_number in range(4):
+        for _ in range(6):
+            items.append(("div", "a0", "a0", "a1"))
+        while len(items) % 2:
+            items.append(("nop",))
+        for _ in range(12):
+            items.append(("lw", "zero", 4 * rng.randint(0, 255), "s0"))
+            items.append(("lw", "zero", 4 * rng.randint(0, 255), "s1"))
+        items.append(("addi", "a0", "a0", 0x7FF))
+        items.append(("slli", "a0", "a0", 20))
+    items += dump()
+    program = Program(items + HANDLER)
+    data = random_data(rng, 0x0001_0000, 0x0001_0800)
+    return {"programs": [program], "data": data,
+            "note": "loads into an empty bypass queue beside busy ALU code and divide chains"}
+
+
+def pointer_chase():
+    rng = random.Random(3)
+    nodes = 48
+    order = list(range(64))
+    rng.shuffle(order)
+    chain = order[:nodes]
+    data = {}
+    for position, node in enumerate(chain):
+        address = LIST_BASE + 16 * node
+        following = chain[position + 1] if position + 1 < nodes else chain[0]
+        data[(address - DATA_BASE) >> 2] = 16 * following
+        data[(address + 8 - DATA_BASE) >> 2] = 0 if position + 1 == nodes else 1 + rng.randint(0, 1000)
+        data[(address + 4 - DATA_BASE) >> 2] = random_word(rng)
+    items = clear_registers() + [
+        ("li", "a1", LIST_BASE),
+        ("li", "a0", LIST_BASE + 16 * chain[0]),
+        ("li", "t0", 0),
+        ("li", "t1", 0),
+    ]
+    prologue = Program(items)
+    padding = (0x100 - 4 * len(prologue.image)) // 4
+    items += [("nop",)] * padding
+    items += [
+        "loop:",
+        ("lw", "t1", 8, "a0"),
+        ("lw", "t0", 0, "a0"),
+        ("add", "a0", "a1", "t0"),
+        "loop_branch:",
+        ("bne", "t1", "zero", "loop"),
+        ("loop_predictor", "loop_branch", nodes - 1),
+    ]
+    items += dump()
+    program = Program(items + HANDLER)
+    assert program.labels["loop"] == 0x100
+    return {"programs": [program], "data": data, "loop": nodes,
+            "note": "pointer chasing loop of the slice-training finding, 48 iterations"}
+
+
+def mispredict_trap():
+    items = clear_registers() + [
+        ("li", "s0", 0x0001_0000),
+        ("li", "s1", 0x0001_0100),
+        ("li", "a0", 1),
+        ("li", "a1", 2),
+        ("li", "a2", -5),
+        ("li", "t5", 0),
+
+        # Back-to-back mispredicts
+        ("beq", "a0", "a0", "first", "not_taken"),
+        ("sw", "a0", 0, "s1"),
+        ("addi", "a3", "a3", 1),
+        "first:",
+        ("bne", "a0", "zero", "second", "not_taken"),
+        ("sw", "a1", 4, "s1"),
+        "second:",
+        ("blt", "a2", "a0", "third", ("predict", "wrong_target")),
+        ("addi", "a3", "a3", 100),
+        "wrong_target:",
+        ("addi", "a3", "a3", 200),
+        "third:",
+        ("bge", "a2", "a0", "skipped", "taken"),
+        ("bltu", "a0", "a2", "fourth", "not_taken"),
+        ("addi", "a4", "a4", 1),
+        "skipped:",
+        ("addi", "a4", "a4", 2),
+        "fourth:",
+        ("jal", "ra", "call_target", "not_taken"),
+        ("addi", "a5", "ra", 0),
+        ("jal", "zero", "after_call"),
+        "call_target:",
+        ("addi", "a4", "a4", 16),
+        ("jalr", "zero", "ra", 0),
+        "after_call:",
+        ("la", "a6", "predicted_jump"),
+        ("jalr", "a7", "a6", 0, ("predict", "predicted_jump")),
+        "predicted_jump:",
+        ("bgeu", "a2", "a0", "fifth", "taken"),
+        ("addi", "a4", "a4", 32),
+        "fifth:",
+
+        # Trap older than a mispredict
+        ("la", "t6", "after_ecall"),
+        ("ecall",),
+        ("beq", "a0", "a0", "far_away", "not_taken"),
+        "after_ecall:",
+        ("la", "t6", "after_ebreak"),
+        ("ebreak",),
+        ("bne", "a0", "a1", "far_away", "not_taken"),
+        "after_ebreak:",
+        ("la", "t6", "after_illegal"),
+        ("csrrw", "a3", "a0"),
+        ("jal", "zero", "far_away", "not_taken"),
+        "after_illegal:",
+        ("la", "t6", "after_fetch_fault"),
+        ("fetch_fault", "illegal"),
+        ("beq", "zero", "zero", "far_away", "not_taken"),
+        "after_fetch_fault:",
+        ("la", "t6", "after_load_fault"),
+        ("lw", "a3", 0x100, "zero"),
+        ("beq", "zero", "zero", "far_away", "not_taken"),
+        "after_load_fault:",
+        ("la", "t6", "after_store_fault"),
+        ("sw", "a3", 0x104, "zero"),
+        ("beq", "zero", "zero", "far_away", "not_taken"),
+        "after_store_fault:",
+        ("la", "t6", "after_misaligned_load"),
+        ("lw", "a3", 2, "s0"),
+        "after_misaligned_load:",
+        ("la", "t6", "after_misaligned_store"),
+        ("sh", "a3", 1, "s0"),
+        "after_misaligned_store:",
+        ("la", "t6", "after_misaligned_jump"),
+        ("jalr", "ra", "t6", 2),
+        "after_misaligned_jump:",
+        ("la", "t6", "after_misaligned_branch"),
+        ("beq", "zero", "zero", ("after_misaligned_branch", 2), "not_taken"),
+        "after_misaligned_branch:",
+
+        # Store then FENCE.I behind a slow drain, the store data held so the FENCE.I waits answered
+        ("li", "t2", 0x0BAD_F00D),
+        ("sw", "t2", 8, "s0"),
+        ("fence.i",),
+        ("addi", "a4", "a4", 64),
+
+        # Younger mispredict behind a FENCE.I that waits for the drain
+        ("sw", "a1", 12, "s0"),
+        ("fence.i",),
+        ("beq", "a0", "a0", "after_fence_i", "not_taken"),
+        ("addi", "a4", "a4", 128),
+        "after_fence_i:",
+
+        # Store and mispredicted branch retiring together
+        ("sw", "a2", 16, "s0"),
+        ("bne", "a2", "zero", "after_store_pair", "not_taken"),
+        ("sw", "a2", 20, "s0"),
+        "after_store_pair:",
+        ("sw", "a1", 24, "s0"),
+        ("bne", "a1", "a0", "after_second_pair", "not_taken"),
+        "after_second_pair:",
+        ("lw", "s2", 16, "s0"),
+        ("lw", "s3", 8, "s0"),
+    ]
+    items += dump()
+    items += [
+        ("org", 0x700),
+        "far_away:",
+        ("sw", "a0", 28, "s0"),
+        ("addi", "a4", "a4", 1000),
+        ("jal", "zero", "far_away"),
+    ]
+    program = Program(items + HANDLER)
+    return {"programs": [program], "data": {}, "note": "mispredicts, traps of every cause, FENCE.I behind a slow drain"}
+
+
+def fence_order():
+    items = clear_registers() + [
+        ("li", "s0", SLOW_BASE),
+        ("li", "s1", 0x0001_0000),
+        ("li", "s2", 0x0001_0200),
+        ("li", "a1", 0x55),
+
+        # sw waiting on a slow load, fence, lw
+        ("lw", "t0", 0, "s0"),
+        ("sw", "t0", 0, "s1"),
+        ("fence",),
+        ("lw", "t2", 4, "s1"),
+        ("lw", "a2", 0, "s1"),
+
+        # Same with the store data from a divide
+        ("lw", "t1", 4, "s0"),
+        ("div", "a3", "t1", "a1"),
+        ("sw", "a3", 8, "s1"),
+        ("fence",),
+        ("lw", "a4", 8, "s1"),
+        ("sb", "a4", 3, "s2"),
+        ("fence",),
+        ("lbu", "a5", 3, "s2"),
+        ("lh", "a6", 2, "s2"),
+
+        # Two fences back to back, then FENCE.I
+        ("lw", "t0", 8, "s0"),
+        ("sh", "t0", 12, "s1"),
+        ("fence",),
+        ("fence",),
+        ("lhu", "a7", 12, "s1"),
+        ("sw", "a7", 16, "s1"),
+        ("fence.i",),
+        ("lw", "s4", 16, "s1"),
+        ("lw", "s5", 12, "s0"),
+        ("sw", "s5", 20, "s1"),
+        ("fence",),
+        ("lw", "s6", 20, "s1"),
+        ("lb", "s7", 21, "s1"),
+    ]
+    items += dump()
+    program = Program(items + HANDLER)
+    rng = random.Random(6)
+    data = random_data(rng, SLOW_BASE, SLOW_BASE + 0x40)
+    data.update(random_data(rng, 0x0001_0000, 0x0001_0040))
+    return {"programs": [program], "data": data, "note": "LSU request order around FENCE and FENCE.I"}
+
+
+def dependent_pairs():
+    items = clear_registers() + [
+        ("li", "s0", 0x0001_0000),
+        ("li", "a0", 10),
+        ("li", "a1", 20),
+        ("li", "a3", 3),
+    ]
+    while len(Program(items).image) % 2:
+        items.append(("nop",))
+    def pairs(round_number):
+        taken = f"taken_branch_{round_number}"
+        following = f"next_pair_{round_number}"
+        return [
+            [("addi", "a0", "a0", 1), ("addi", "a1", "a1", 1)],
+            [("addi", "a0", "a0", 1), ("addi", "a1", "a1", 1)],
+            [("addi", "a0", "a0", 1), ("addi", "a0", "a0", 1)],
+            [("addi", "a0", "a0", 1), ("addi", "a0", "a0", 1)],
+            [("add", "a1", "a0", "a0"), ("addi", "a0", "a1", 1)],
+            [("add", "a1", "a0", "a1"), ("sub", "a0", "a1", "a0")],
+            [("addi", "a0", "a0", 1), ("sw", "a0", 0, "s0")],
+            [("addi", "a0", "a0", 1), ("sw", "a0", 4, "s0")],
+            [("addi", "s0", "s0", 8), ("sw", "a0", 0, "s0")],
+            [("addi", "s0", "s0", 8), ("lw", "a2", -8, "s0")],
+            [("addi", "a0", "a0", 1), ("mul", "a2", "a0", "a3")],
+            [("addi", "a0", "a0", 1), ("mul", "a4", "a0", "a3")],
+            [("mul", "a0", "a0", "a3"), ("addi", "a0", "a0", 1)],
+            [("lw", "a5", -16, "s0"), ("addi", "a5", "a5", 1)],
+            [("lw", "a6", -16, "s0"), ("addi", "a6", "a6", 1)],
+            [("lui", "a0", 0x12345), ("addi", "a0", "a0", 0x678)],
+            [("addi", "a0", "a0", 1), ("xor", "a1", "a1", "a0")],
+            [("auipc", "a7", 1), ("addi", "a7", "a7", -4)],
+            [("addi", "t0", "zero", 5), ("add", "t0", "t0", "t0")],
+            [("addi", "t0", "t0", 1), ("beq", "t0", "zero", "never", "not_taken")],
+            [("addi", "t0", "t0", 1), ("bne", "t0", "zero", taken, "taken")],
+            [taken + ":", ("addi", "t1", "t0", 1), ("jal", "ra", following)],
+            [following + ":", ("addi", "t1", "t1", 1), ("addi", "t1", "t1", 1)],
+            [("addi", "t1", "t1", 1), ("slli", "t2", "t1", 3)],
+        ]
+
+    for round_number in range(3):
+        for pair in pairs(round_number):
+            items += pair
+    items += dump()
+    items += ["never:", ("addi", "a0", "a0", 999)]
+    program = Program(items + HANDLER)
+    return {"programs": [program], "data": {}, "note": "back-to-back pairs writing and reading one register"}
+
+
+def core_reset():
+    rng = random.Random(8)
+    first = clear_registers() + [
+        ("li", "s0", SCRATCH_BASE),
+        ("li", "s1", 0x0001_0000),
+        ("li", "a1", 7),
+        ("li", "a0", 0x1234_5678),
+        ("li", "t4", 60),
+        "loop:",
+        ("lw", "t0", 0, "s1"),
+        ("div", "a2", "a0", "a1"),
+        ("sw", "t0", 0, "s0"),
+        ("lw", "t1", 4, "s1"),
+        ("rem", "a3", "a0", "a1"),
+        ("sw", "a2", 4, "s0"),
+        ("sw", "t1", 8, "s0"),
+        ("lw", "t2", 8, "s1"),
+        ("divu", "a4", "t2", "a1"),
+        ("sw", "a4", 12, "s0"),
+        ("addi", "s0", "s0", 16),
+        ("andi", "s0", "s0", 0x7F0),
+        ("li", "t3", SCRATCH_BASE),
+        ("or", "s0", "s0", "t3"),
+        ("addi", "a0", "a0", 13),
+        ("addi", "t4", "t4", -1),
+        ("bne", "t4", "zero", "loop"),
+    ]
+    first += dump(DUMP_BASE + 0x100)
+    second = [("org", 0x400)] + clear_registers() + [
+        ("li", "s0", 0x0001_0000),
+        ("li", "s1", 0x0001_0200),
+        ("li", "a1", 5),
+        ("li", "a0", 1000),
+    ]
+    for register in range(1, 31):
+        name = f"x{register}"
+        if name not in ("x8", "x9", "x10", "x11"):
+            second.append(("li", name, register * 3))
+    second += [
+        ("lw", "t0", 0, "s0"),
+        ("div", "a2", "a0", "a1"),
+        ("sw", "a2", 0, "s1"),
+        ("lw", "t1", 4, "s0"),
+        ("mul", "a3", "t1", "a1"),
+        ("sw", "a3", 4, "s1"),
+        ("remu", "a4", "t0", "a1"),
+        ("sw", "a4", 8, "s1"),
+        ("lw", "a5", 0, "s1"),
+        ("lw", "a6", 4, "s1"),
+    ]
+    second += dump()
+    first_program = Program(first + HANDLER)
+    second_program = Program(second)
+    data = random_data(rng, 0x0001_0000, 0x0001_0040)
+    return {"programs": [first_program, second_program], "data": data,
+            "second_start": 0x400, "ignore": (SCRATCH_BASE, SCRATCH_END),
+            "note": "traffic cut by a core reset, then a program from 0x400"}
+
+
+def axi_registers():
+    items = clear_registers() + [
+        ("li", "s0", 0x0001_0000),
+        ("li", "a0", 0),
+        ("li", "a1", 6),
+        ("li", "t5", 0),
+        "loop:",
+        ("addi", "a0", "a0", 1),
+        ("andi", "a2", "a0", 1),
+        ("beq", "a2", "zero", "even"),
+        ("sw", "a0", 0, "s0"),
+        "even:",
+        ("lw", "a3", 0, "s0"),
+        ("mul", "a4", "a3", "a1"),
+        ("bne", "a0", "a1", "loop"),
+        ("fence",),
+        ("la", "t6", "after_ecall"),
+        ("ecall",),
+        "after_ecall:",
+        ("la", "t6", "after_ebreak"),
+        ("ebreak",),
+        "after_ebreak:",
+        ("la", "t6", "after_load_fault"),
+        ("lw", "a5", 0x200, "zero"),
+        "after_load_fault:",
+    ]
+    items += dump()
+    program = Program(items + HANDLER)
+    return {"programs": [program], "data": {}, "note": "mispredicts and traps counted over AXI"}
+
+
+def random_program(seed, length, weights, extras=()):
+    """Random RV32IM code that ends, with traps resumed through t6."""
+    rng = random.Random(seed)
+    items = clear_registers()
+    for register in DATA_REGISTERS:
+        items.append(("li", register, random_word(rng) if rng.random() < 0.7 else rng.randint(-8, 8)))
+    bases = {
+        "s0": 0x0001_0100 + 4 * rng.randint(0, 0x3C0),
+        "s1": 0x0001_0100 + 4 * rng.randint(0, 0x3C0),
+        "s2": 0x0001_1000 + 4 * rng.randint(0, 0x3C0),
+        "s3": SLOW_BASE + 0x80,
+    }
+    for register, value in bases.items():
+        items.append(("li", register, value))
+    functions = []
+    label_number = [0]
+
+    def label(prefix):
+        label_number[0] += 1
+        return f"{prefix}_{label_number[0]}"
+
+    def data_register():
+        return rng.choice(DATA_REGISTERS)
+
+    def memory_operation():
+        name = rng.choice(["lw", "lw", "lh", "lhu", "lb", "lbu", "sw", "sw", "sh", "sb"])
+        size = {"lw": 4, "sw": 4, "lh": 2, "lhu": 2, "sh": 2}.get(name, 1)
+        base = rng.choice(ADDRESS_REGISTERS if name[0] == "l" else ADDRESS_REGISTERS[:3])
+        offset = size * rng.randint(-0x100 // size, 0x100 // size - 1)
+        return (name, data_register(), offset, base)
+
+    def alu_operation():
+        name = rng.choice(["add", "sub", "sll", "slt", "sltu", "xor", "srl", "sra", "or", "and",
+                           "addi", "xori", "slli", "srai", "lui", "auipc"])
+        if name in ("lui", "auipc"):
+            return (name, data_register(), rng.getrandbits(20))
+        if name in ("slli", "srai"):
+            return (name, data_register(), data_register(), rng.randint(0, 31))
+        if name in IMMEDIATE_OPERATIONS:
+            return (name, data_register(), data_register(), rng.randint(-2048, 2047))
+        return (name, data_register(), data_register(), data_register())
+
+    def mdu_operation():
+        name = rng.choice(["mul", "mulh", "mulhsu", "mulhu", "div", "divu", "rem", "remu"])
+        return (name, data_register(), data_register(), data_register())
+
+    def simple():
+        choice = rng.choices(["alu", "memory", "mdu"], [weights["alu"], weights["memory"], weights["mdu"]])[0]
+        if choice == "alu":
+            return alu_operation()
+        if choice == "memory":
+            return memory_operation()
+        return mdu_operation()
+
+    def prediction():
+        return rng.choice(["taken", "not_taken", None])
+
+    count = 0
+    while count < length:
+        kind = rng.choices(list(weights["blocks"]), list(weights["blocks"].values()))[0]
+        if kind == "simple":
+            items.append(simple())
+            count += 1
+        elif kind == "branch":
+            skip = label("skip")
+            condition = rng.choice(["beq", "bne", "blt", "bge", "bltu", "bgeu"])
+            item = [condition, data_register(), data_register(), skip]
+            choice = prediction()
+            if choice:
+                item.append(choice)
+            items.append(tuple(item))
+            for _ in range(rng.randint(1, 4)):
+                items.append(simple())
+            items.append(skip + ":")
+            count += 4
+        elif kind == "loop":
+            top = label("loop")
+            items.append(("li", "t3", rng.randint(2, 4)))
+            items.append(top + ":")
+            for _ in range(rng.randint(3, 8)):
+                items.append(simple())
+            items.append(("addi", "t3", "t3", -1))
+            items.append(("bne", "t3", "zero", top))
+            count += 10
+        elif kind == "call":
+            name = label("function")
+            items.append(("jal", "ra", name, rng.choice(["taken", "not_taken"])))
+            body = [name + ":"] + [simple() for _ in range(rng.randint(1, 4))]
+            body.append(("jalr", "zero", "ra", 0))
+            functions.append(body)
+            count += 4
+        elif kind == "store_branch":
+            skip = label("skip")
+            items.append(("sw", data_register(), 4 * rng.randint(0, 63), "s0"))
+            items.append(("beq", "zero", "zero", skip, "not_taken"))
+            items.append(simple())
+            items.append(skip + ":")
+            count += 3
+        elif kind == "fence":
+            items.append(rng.choice([("fence",), ("fence",), ("fence.i",)]))
+            count += 1
+        elif kind == "trap":
+            resume = label("resume")
+            trap = rng.choice([
+                ("ecall",), ("ebreak",), ("csrrw", data_register(), data_register()),
+                ("fetch_fault",), ("lw", data_register(), 0x100, "zero"),
+                ("sw", data_register(), 0x104, "zero"), ("lw", data_register(), 2, "s0"),
+                ("sh", data_register(), 1, "s1"), ("jalr", "ra", "t6", 2),
+            ])
+            items.append(("la", "t6", resume))
+            items.append(trap)
+            if rng.random() < 0.5:
+                items.append(("beq", "zero", "zero", resume, "not_taken"))
+                items.append(simple())
+            items.append(resume + ":")
+            count += 4
+    items += list(extras)
+    items += dump()
+    items.append(("skip", 16))
+    for body in functions:
+        items += body
+    program = Program(items + HANDLER)
+    rng_data = random.Random(seed + 1000)
+    data = random_data(rng_data, 0x0001_0000, 0x0001_1400)
+    data.update(random_data(rng_data, SLOW_BASE, SLOW_BASE + 0x100))
+    return program, data
+
+
+def backpressure():
+    weights = {"alu": 2, "memory": 5, "mdu": 4,
+               "blocks": {"simple": 20, "branch": 2, "loop": 1, "call": 1, "store_branch": 2,
+                          "fence": 0, "trap": 0}}
+    # Store data held by the LSU while a younger branch, waiting on a slow load, mispredicts
+    extras = [
+        ("li", "s2", 0x0001_3F00),
+        ("li", "a0", 0x0BAD_F00D),
+        ("lw", "t1", 0, "s3"),
+        ("sw", "a0", 0, "s2"),
+        ("beq", "t1", "t1", "after_trigger", "not_taken"),
+        ("sw", "a0", 4, "s2"),
+        "after_trigger:",
+        ("lw", "a1", 0, "s2"),
+    ]
+    program, data = random_program(5, 260, weights, extras)
+    return {"programs": [program], "data": data,
+            "note": "loads and MDU results on write port 3 under random back-pressure"}
+
+
+def random_case(seed, length):
+    weights = {"alu": 4, "memory": 3, "mdu": 2,
+               "blocks": {"simple": 30, "branch": 5, "loop": 2, "call": 2, "store_branch": 2,
+                          "fence": 1, "trap": 2}}
+    program, data = random_program(seed, length, weights)
+    return {"programs": [program], "data": data, "note": f"random program, seed {seed}"}
+
+
+# Files
+def record(kind, value):
+    assert 0 <= value < (1 << 124)
+    return (kind << 124) | value
+
+
+def trace_records(trace, start, case, image):
+    records = [record(RECORD_START, start)]
+    for pc, count in sorted(case.get("predictors", {}).items()):
+        records.append(record(RECORD_PREDICTOR, pc | (count << 32)))
+    run_start = None
+    run_length = 0
+    for entry in trace.commits:
+        plain = entry["kind"] == "retire" and not entry["mispredict"] and not entry["fence_i"]
+        if plain and run_length and entry["pc"] == run_start + 4 * run_length:
+            run_length += 1
+            continue
+        if run_length:
+            records.append(record(RECORD_RETIRE_RUN, run_start | (run_length << 32)))
+            run_length = 0
+        if plain:
+            run_start = entry["pc"]
+            run_length = 1
+        elif entry["kind"] == "retire":
+            records.append(record(RECORD_RETIRE, entry["pc"] | (entry["redirect"] << 32)
+                                  | (entry["mispredict"] << 64) | (entry["fence_i"] << 65)
+                                  | (entry["stores"] << 66)))
+        else:
+            records.append(record(RECORD_TRAP, entry["pc"] | (entry["cause"] << 32) | (entry["value"] << 36)))
+    if run_length:
+        records.append(record(RECORD_RETIRE_RUN, run_start | (run_length << 32)))
+    for request in trace.lsu_requests:
+        records.append(record(RECORD_LSU, request["kind"] | (request["size"] << 2) | (request["address"] << 5)
+                              | (request["write"] << 37) | (request["data"] << 38) | (request["fault"] << 70)))
+    for data in trace.store_data:
+        records.append(record(RECORD_STORE_DATA, data))
+    for request in trace.mdu_requests:
+        records.append(record(RECORD_MDU, request["function"] | (request["a"] << 3) | (request["b"] << 35)
+                              | (request["write"] << 67) | (request["result"] << 68)))
+    for flush in trace.flushes:
+        records.append(record(RECORD_FLUSH, flush["lsu"] | (flush["store_data"] << 32) | (flush["mdu"] << 64)
+                              | (flush["commit"] << 96)))
+    shadows = shadow_branches(image, trace.commits)
+    records.append(record(RECORD_COUNTS, trace.retired | (trace.traps << 32) | (trace.mispredicts << 48)
+                          | ((1 if shadows == 0 else 0) << 64) | (trace.memory_operations << 80)))
+    if "window" in case:
+        records.append(record(RECORD_WINDOW, case["window"][0] | (case["window"][1] << 32)))
+    if "ignore" in case:
+        records.append(record(RECORD_IGNORE, case["ignore"][0] | (case["ignore"][1] << 32)))
+    if "loop" in case:
+        records.append(record(RECORD_LOOP, case["loop"]))
+    return records
+
+
+def write_file(name, header, lines):
+    path = os.path.join(OUTPUT, name)
+    with open(path, "w") as handle:
+        handle.write(f"// made by: {COMMAND} ({header})\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def memory_lines(words):
+    lines = []
+    for index in sorted(words):
+        if words[index]:
+            assert 0 <= index < DATA_WORDS
+            lines.append(f"@{index:03x} {words[index] & MASK32:08x}")
+    return lines
+
+
+def write_case(name, case):
+    image, predictors = merge_images(*case["programs"])
+    case["predictors"] = predictors
+    assert all(pc < 4 * IMAGE_WORDS for pc in image)
+    image_lines = [f"@{pc >> 2:03x} {(1 << 94) | image[pc].encode():024x}" for pc in sorted(image)]
+    write_file(f"{name}.image.hex", f"{name}, instruction image, {{valid, uop_t}} per word", image_lines)
+    write_file(f"{name}.data.hex", f"{name}, initial data memory from 0x{DATA_BASE:08x}",
+               memory_lines(case["data"]))
+
+    phases = [(name, case["programs"][0].origin)]
+    if "second_start" in case:
+        phases.append((f"{name}_after_reset", case["second_start"]))
+    summaries = []
+    for phase_name, start in phases:
+        machine = Machine(image, case["data"], predictors)
+        trace = machine.run(start)
+        if predictors:
+            assert not trace.flushes, "a trip-count prediction needs a program with no flush"
+        records = trace_records(trace, start, case, image)
+        write_file(f"{phase_name}.trace.hex", f"{phase_name}, expected traces, {case['note']}",
+                   [f"{value:032x}" for value in records])
+        write_file(f"{phase_name}.memory.hex", f"{phase_name}, expected final data memory",
+                   memory_lines(trace.memory.words))
+        summaries.append(f"{phase_name}: {trace.retired} retired, {trace.traps} traps, "
+                         f"{trace.mispredicts} mispredicts, {len(trace.flushes)} flushes, "
+                         f"{len(trace.lsu_requests)} LSU and {len(trace.mdu_requests)} MDU requests")
+    return summaries
+
+
+def main():
+    os.makedirs(OUTPUT, exist_ok=True)
+    cases = {
+        "workload": workload(),
+        "latency": latency(),
+        "pointer_chase": pointer_chase(),
+        "mispredict_trap": mispredict_trap(),
+        "backpressure": backpressure(),
+        "fence_order": fence_order(),
+        "dependent_pairs": dependent_pairs(),
+        "core_reset": core_reset(),
+        "axi_registers": axi_registers(),
+        "axi_reset": random_case(9, 220),
+        "random": random_case(11, 300),
+    }
+    for name, case in cases.items():
+        for line in write_case(name, case):
+            print(line)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,123 @@
+// Eight 48-bit event counters on clk, each behind a clock gate that opens only when its counter
+// changes, with events registered once so that a count shows one core cycle after its event. A
+// clear from the AXI side flips a toggle beside a mask of the counters to clear, and an edge
+// detector on clk clears them, with the event of that core cycle, in exactly one core cycle.
+// Reads are taken on axi_clk, and a low-word read copies bits 47:32 into the snapshot that
+// high-word reads return.
+module event_counters (
+  input  logic            clk,
+  input  logic            core_reset,
+  input  logic            scan_en,
+  input  logic            axi_clk,
+  input  logic            axi_reset,
+  input  logic            counting_enable,
+  input  logic [7:0][1:0] event_increment,
+  input  logic            write_enable,
+  input  logic [2:0]      write_index,
+  input  logic            clear_all,
+  input  logic            read_enable,
+  input  logic [2:0]      read_index,
+  input  logic            read_high,
+  output logic [31:0]     read_data
+);
+
+  logic [7:0]      clear_mask;
+  logic            clear_toggle;
+  logic            clear_seen;
+  logic            clear_pulse;
+  logic [7:0]      clear;
+  logic [7:0][1:0] pending_increment;
+  logic [47:0]     count [8];
+  logic [47:0]     selected_count;
+  logic [15:0]     snapshot;
+  logic            core_reset_delayed;
+
+  // Clear request
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      clear_toggle <= 1'b0;
+      clear_mask <= 8'b0;
+    end else if (clear_all) begin
+      clear_toggle <= ~clear_toggle;
+      clear_mask <= 8'hff;
+    end else if (write_enable) begin
+      clear_toggle <= ~clear_toggle;
+      clear_mask <= 8'b1 << write_index;
+    end
+  end
+
+  // Clear edge detector
+  // An AXI reset may flip the toggle, but it also empties the mask, so it clears nothing.
+  always_ff @(posedge clk) begin
+    clear_seen <= clear_toggle;
+  end
+
+  assign clear_pulse = clear_toggle ^ clear_seen;
+  assign clear = clear_mask & {8{clear_pulse}};
+
+  // Registered events
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (core_reset || clear[n] || !counting_enable) begin
+        pending_increment[n] <= 2'b0;
+      end else begin
+        pending_increment[n] <= event_increment[n];
+      end
+    end
+  end
+
+  // Counters
+  for (genvar n = 0; n < 8; n++) begin : counter
+    logic        update;
+    logic        gated_clock;
+    logic [47:0] value;
+
+    assign update = core_reset | clear[n] | (pending_increment[n] != 2'b0);
+
+    clock_gate gate (
+      .clock      (clk),
+      .enable     (update),
+      .test_enable(scan_en),
+      .gated_clock(gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      if (core_reset || clear[n]) begin
+        value <= 48'b0;
+      end else begin
+        value <= value + 48'(pending_increment[n]);
+      end
+    end
+
+    assign count[n] = value;
+  end
+
+  // Snapshot
+  // A core reset of a single core cycle can fall between two AXI edges, so the snapshot
+  // also clears on its delayed copy.
+  always_ff @(posedge clk) begin
+    core_reset_delayed <= core_reset;
+  end
+
+  assign selected_count = count[read_index];
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || core_reset_delayed) begin
+      snapshot <= 16'b0;
+    end else if (read_enable && !read_high) begin
+      snapshot <= selected_count[47:32];
+    end
+  end
+
+  // Read
+  always_comb begin
+    if (core_reset) begin
+      read_data = 32'b0;
+    end else if (read_high) begin
+      read_data = {16'b0, snapshot};
+    end else begin
+      read_data = selected_count[31:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,113 @@
+// One slice-table bank of 64 entries. It arbitrates the two lookups and two training writes of the cycle that fall
+// in this bank, and compares the word it read with the looked-up tag in the next cycle, next to the macro.
+// A lookup takes the bank from a write unless both carry the same PC, in which case the write takes it and the
+// lookup is reported as marked. Of two writes the older goes first. The clearing sweep overrides everything.
+module slice_bank
+  import wattrelos_pkg::*;
+#(
+  parameter logic [3:0] BANK = 4'd0
+) (
+  input logic clock,
+  input logic sweep_active,
+  input logic [5:0] sweep_row,
+  input logic lookup_request,
+  input logic [1:0] lookup_valid,
+  input logic [1:0][29:0] lookup_pc,
+  input logic [1:0] write_valid,
+  input logic [1:0][29:0] write_pc,
+  input logic [1:0][1:0] same_pc,
+  input logic [1:0][19:0] compare_tag,
+  output logic [1:0] hit,
+  output logic [1:0] forced,
+  output logic [1:0] write_made,
+  output logic [1:0] write_dropped
+);
+
+  // Requests for this bank
+  logic [1:0] lookup_here;
+  logic [1:0] write_here;
+  logic lookup_any;
+  logic [1:0] write_same;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_request
+    assign lookup_here[slot] = lookup_valid[slot] & (lookup_pc[slot][3:0] == BANK);
+    assign write_here[slot] = write_valid[slot] & (write_pc[slot][3:0] == BANK);
+  end
+
+  assign lookup_any = |lookup_here;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      write_same[slot] = |(lookup_here & same_pc[slot]);
+    end
+  end
+
+  // Arbitration
+  assign write_made[0] = write_here[0] & (~lookup_any | write_same[0]);
+  assign write_made[1] = write_here[1] & ~write_made[0] & (~lookup_any | write_same[1]);
+  assign write_dropped = write_here & ~write_made;
+
+  logic [1:0] lookup_read;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      forced[slot] = lookup_here[slot] & ((write_made[0] & same_pc[0][slot]) | (write_made[1] & same_pc[1][slot]));
+      lookup_read[slot] = lookup_here[slot] & ~forced[slot];
+    end
+  end
+
+  // Macro pins
+  logic chip_enable;
+  logic write_enable;
+  logic [5:0] address;
+  logic [27:0] write_data;
+  // Bits 27 to 21 of a word are always zero and never read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [27:0] read_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [29:4] written_pc;
+
+  assign written_pc = write_made[0] ? write_pc[0][29:4] : write_pc[1][29:4];
+  assign chip_enable = sweep_active | lookup_any | (|write_made);
+  assign write_enable = sweep_active | (|write_made);
+
+  always_comb begin
+    if (sweep_active) begin
+      address = sweep_row;
+    end else if (|write_made) begin
+      address = written_pc[9:4];
+    end else if (lookup_here[0]) begin
+      address = lookup_pc[0][9:4];
+    end else begin
+      address = lookup_pc[1][9:4];
+    end
+  end
+
+  // Word: valid bit, tag PC[31:12], seven zero bits
+  assign write_data = sweep_active ? 28'd0 : {7'd0, written_pc[29:10], 1'b1};
+
+  sram_64x28 macro (
+    .clock(clock),
+    .chip_enable(chip_enable),
+    .write_enable(write_enable),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data)
+  );
+
+  // Compare in D2
+  logic [1:0] served;
+
+  always_ff @(posedge clock) begin
+    if (lookup_request) begin
+      served <= lookup_read;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      hit[slot] = served[slot] & read_data[0] & (read_data[20:1] == compare_tag[slot]);
+    end
+  end
+
+endmodule
