@@ -128,8 +128,9 @@ foreach bank $banks slot $slots {
   place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
 }
 
-# Commit-buffer banks on the north-west, below the ring, in two back-to-back
-# pairs: the west bank of each pair faces retire, the east bank rename
+# Commit-buffer banks on the north-west, a bank's height below the ring, in two
+# back-to-back pairs: the west bank of each pair faces retire, the east bank
+# rename
 set commit_banks [macros_of fakeregfile_32x46]
 if {[llength $commit_banks] != 4} {
   error "expected 4 commit-buffer banks, found [llength $commit_banks]"
@@ -139,7 +140,7 @@ set commit_width [ord::dbu_to_microns [$commit_master getWidth]]
 set commit_height [ord::dbu_to_microns [$commit_master getHeight]]
 set commit_channel 12.0
 set x [expr {$left + $bank_width + $commit_channel}]
-set y [expr {$top - 6.0 - $commit_height}]
+set y [expr {$top - $bank_height - $commit_height}]
 foreach {west east} $commit_banks {
   place_macro -macro_name $west -location [list $x $y] -orientation R0
   place_macro -macro_name $east -location [list [expr {$x + $commit_width}] $y] -orientation MY
@@ -152,7 +153,7 @@ set keepout_x1 [ord::microns_to_dbu $centre_x]
 set keepout_y1 [ord::microns_to_dbu $centre_y]
 set keepout_x2 [ord::microns_to_dbu [expr {$centre_x + $::env(KEEPOUT_SIZE)}]]
 set keepout_y2 [ord::microns_to_dbu [expr {$centre_y + $::env(KEEPOUT_SIZE)}]]
-set blockage [odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 foreach layer_name {M1 M2 M3 M4} {
   set layer [[$db getTech] findLayer $layer_name]
   odb::dbObstruction_create $block $layer $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
@@ -190,7 +191,7 @@ foreach row [$block getRows] {
   }
 }
 
-# Rows stop at the macros' halos and at the keep-out, with taps along them
+# Rows stop at the macros' halos, and taps go along every row
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 

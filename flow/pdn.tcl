@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.749 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 
-# The stock via arrays break the deck's cut spacing on V6 (45 nm) and V8
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The stock via arrays break the deck's cut spacing on V6 (45 nm) and V8, so
+# the cuts stand 114 nm apart. A stack keeps at most four cuts across the M8
+# strap, or its M6 pad grows past the deck's 640 nm width limit (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: their M4 supply pins join the M5 straps that cross them

@@ -6,7 +6,6 @@ read_db $::env(BUILD)/3_pdn.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 set_dont_use $::env(DONT_USE)
 
 # Pins follow the cells that they serve: a first placement without them, the
@@ -73,3 +72,20 @@ report_worst_slack -max -digits 1 > $reports/4_place_summary.rpt
 report_tns -max -digits 1 >> $reports/4_place_summary.rpt
 report_design_area >> $reports/4_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+
+# Threshold-voltage mix of the logic cells, taps aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set channel [open $reports/4_place_summary.rpt a]
+puts $channel [format "slvt cells %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $channel

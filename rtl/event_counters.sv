@@ -21,6 +21,7 @@ module event_counters (
   output logic [31:0]     read_data
 );
 
+  logic            clear_request;
   logic [7:0]      clear_mask;
   logic            clear_toggle;
   logic            clear_seen;
@@ -33,16 +34,16 @@ module event_counters (
   logic            core_reset_delayed;
 
   // Clear request
+  // A clear written while the core is in reset is dropped.
+  assign clear_request = (write_enable | clear_all) & ~core_reset;
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       clear_toggle <= 1'b0;
       clear_mask <= 8'b0;
-    end else if (clear_all) begin
+    end else if (clear_request) begin
       clear_toggle <= ~clear_toggle;
-      clear_mask <= 8'hff;
-    end else if (write_enable) begin
-      clear_toggle <= ~clear_toggle;
-      clear_mask <= 8'b1 << write_index;
+      clear_mask <= clear_all ? 8'hff : 8'b1 << write_index;
     end
   end
 

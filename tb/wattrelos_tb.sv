@@ -771,6 +771,44 @@ module wattrelos_tb;
     if (data != 32'h7) fail(cycle, $sformatf("CONTROL read beside a write of 6 returns %h, expected the old 7", data));
     expect_register(ADDRESS_CONTROL, 32'h6);
     write_register(ADDRESS_CONTROL, 32'h7, 4'hF);
+
+    // Identifier, read only, address bits 1:0 ignored
+    expect_register(ADDRESS_ID, IDENTIFIER);
+    expect_register(12'h003, IDENTIFIER);
+    write_register(ADDRESS_ID, 32'h0, 4'hF);
+    expect_register(ADDRESS_ID, IDENTIFIER);
+
+    // COMMAND reads 0, STATUS is read only
+    expect_register(ADDRESS_COMMAND, 32'h0);
+    expect_register(ADDRESS_STATUS, 32'h0);
+    write_register(ADDRESS_STATUS, 32'h3, 4'hF);
+    expect_register(ADDRESS_STATUS, 32'h0);
+
+    // Unmapped addresses
+    unmapped[0] = 12'h010;
+    unmapped[1] = 12'h0FC;
+    unmapped[2] = 12'h140;
+    unmapped[3] = 12'h7FC;
+    unmapped[4] = 12'hFFC;
+    foreach (unmapped[i]) begin
+      axi_read_expect(unmapped[i], RESPONSE_SLVERR, data);
+      if (data != 32'h0) fail(cycle, $sformatf("unmapped %h reads %h", unmapped[i], data));
+      axi_write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESPONSE_SLVERR, data_cycle);
+    end
+    expect_register(ADDRESS_CONTROL, 32'h7);
+    expect_register(ADDRESS_ID, IDENTIFIER);
+
+    // CONTROL and its strobes
+    write_register(ADDRESS_CONTROL, 32'h5, 4'hF);
+    expect_register(ADDRESS_CONTROL, 32'h5);
+    write_register(ADDRESS_CONTROL, 32'h0, 4'h0);
+    expect_register(ADDRESS_CONTROL, 32'h5);
+    write_register(ADDRESS_CONTROL, 32'h2, 4'h1);
+    expect_register(ADDRESS_CONTROL, 32'h2);
+    write_register(ADDRESS_CONTROL, 32'h0, 4'hE);
+    expect_register(ADDRESS_CONTROL, 32'h2);
+    write_register(ADDRESS_CONTROL, 32'h7, 4'hF);
+    expect_register(12'h006, 32'h7);
   endtask
 
   task automatic run_core_reset();
