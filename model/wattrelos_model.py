@@ -6,7 +6,7 @@ retire order, traps, redirects, the LSU and MDU traffic and the final data
 memory. The testbench compares the RTL against these traces.
 """
 
-# Memory map shared with the testbench
+# Memory map, as in the testbench
 IMAGE_WORDS = 1024
 HANDLER_PC = 0x800
 DATA_BASE = 0x0001_0000

@@ -1,6 +1,6 @@
 package bench_pkg;
 
-  // Memory map shared with the model
+  // Memory map, as in the model
   localparam logic [31:0] HANDLER_PC = 32'h0000_0800;
   localparam logic [31:0] DATA_BASE = 32'h0001_0000;
   localparam logic [31:0] DATA_END = 32'h0001_4000;
@@ -117,7 +117,6 @@ package bench_pkg;
         settings.lsu_response_gap_percent = 10;
       end
       "mispredict_trap": begin
-        settings.front_end_gap_percent = 10;
         settings.request_ready_percent = 80;
         settings.data_ready_percent = 80;
         settings.lsu_latency_maximum = 8;

@@ -380,13 +380,13 @@ module wattrelos_tb;
   int seen_stalls;
   int cycles_origin;
   logic previous_core_in_reset;
-  logic previous_axi_in_reset;
-  int first_cycle_after_reset;
   int axi_reset_retires;
   int contention_cycles;
   int release_with_flush_cycles;
   int stale_drained_cycles;
   int redirects_while_data_stalled;
+  int last_take_cycle;
+  int pairs_taken_before_trap;
   int data_stall_cycles;
 
   initial begin
@@ -396,13 +396,13 @@ module wattrelos_tb;
     seen_stalls = 0;
     cycles_origin = 0;
     previous_core_in_reset = 1'b1;
-    previous_axi_in_reset = 1'b1;
-    first_cycle_after_reset = 0;
     axi_reset_retires = 0;
     contention_cycles = 0;
     release_with_flush_cycles = 0;
     stale_drained_cycles = 0;
     redirects_while_data_stalled = 0;
+    last_take_cycle = -10;
+    pairs_taken_before_trap = 0;
     data_stall_cycles = 0;
   end
 
@@ -419,10 +419,11 @@ module wattrelos_tb;
       seen_stalls = seen_stalls + int'(fe_valid[0] && !fe_ready);
       if (previous_core_in_reset) begin
         cycles_origin = cycle - 1;
-        first_cycle_after_reset = cycle;
         if (second_phase && !(fe_valid[0] && fe_ready)) fail(cycle, "the pair offered in the first cycle after core reset was not taken");
       end
       if (axi_in_reset) axi_reset_retires = axi_reset_retires + int'(fe_retire_valid != 2'b00);
+      if (fe_trap_valid && last_take_cycle == cycle - 1) pairs_taken_before_trap = pairs_taken_before_trap + 1;
+      if (fe_valid[0] && fe_ready) last_take_cycle = cycle;
       if (lsu_resp_valid && lsu_resp_write && mdu_resp_valid && mdu_resp_write) contention_cycles = contention_cycles + 1;
       if (lsu_commit != 2'b00 && lsu_flush) release_with_flush_cycles = release_with_flush_cycles + 1;
       if (lsu_commit != 2'b00 && lsu_drained) stale_drained_cycles = stale_drained_cycles + 1;
@@ -548,7 +549,7 @@ module wattrelos_tb;
     end
   end
 
-  // AXI access helpers
+  // AXI accesses
   task automatic axi_read_expect(input logic [11:0] address, input logic [1:0] expected_response, output logic [31:0] data);
     logic [1:0] response;
     int address_cycle;
@@ -673,7 +674,7 @@ module wattrelos_tb;
     $display("slice training: %0d bypass dispatched, %0d memory instructions, %0d iterations, %0d training writes, %0d dropped",
              bypass, model_memory_operations, loop_iterations, written, dropped);
     if (steering) begin
-      if (bypass < 48'(model_memory_operations + loop_iterations - 2) || bypass > 48'(model_memory_operations + loop_iterations)) begin
+      if (bypass < 48'(model_memory_operations) + 48'(loop_iterations - 2) || bypass > 48'(model_memory_operations) + 48'(loop_iterations)) begin
         fail(cycle, $sformatf("bypass_dispatched %0d, expected %0d to %0d: the add was not in the bypass queue from the third iteration",
                               bypass, model_memory_operations + loop_iterations - 2, model_memory_operations + loop_iterations));
       end
@@ -706,8 +707,8 @@ module wattrelos_tb;
     #(delay);
     final_check = 1'b0;
     @(posedge clk);
-    $display("port 3 contention cycles %0d, release with flush %0d, release with drained still high %0d",
-             contention_cycles, release_with_flush_cycles, stale_drained_cycles);
+    $display("%0d core cycles; port 3 contention cycles %0d, release with flush %0d, release with drained still high %0d",
+             cycle, contention_cycles, release_with_flush_cycles, stale_drained_cycles);
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -715,11 +716,8 @@ module wattrelos_tb;
   // Test sequences
   task automatic run_axi_registers();
     logic [31:0] data;
-    logic [1:0] response;
     int data_cycle;
     int address_cycle;
-    int waited;
-    logic lost;
     logic [47:0] first;
     logic [47:0] second;
     logic same_cycle;
@@ -888,7 +886,6 @@ module wattrelos_tb;
 
   initial begin
     int seed;
-    logic [31:0] data;
     test = test_name();
     settings = settings_for_test(test);
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -952,7 +949,9 @@ module wattrelos_tb;
       if (redirects_while_data_stalled == 0) fail(cycle, "no mispredict redirect while store data was held");
     end
     if (test == "mispredict_trap") begin
-      $display("%0d stores retired beside a mispredicted branch", store_with_mispredict);
+      $display("%0d stores retired beside a mispredicted branch, %0d old-path pairs taken in the cycle before a trap",
+               store_with_mispredict, pairs_taken_before_trap);
+      if (pairs_taken_before_trap == 0) fail(cycle, "no old-path pair taken in the cycle before a trap");
       if (store_with_mispredict == 0) fail(cycle, "no store retired in the same cycle as a mispredicted branch");
       if (stale_drained_cycles == 0) fail(cycle, "no release seen with lsu_drained still high");
     end
