@@ -1,6 +1,7 @@
 // One ALU pipe from R to W. R selects the payload of the issued entry and prepares the operands, the link address,
-// the branch target and its match with the prediction. X computes, resolves branches and hands MDU operations and
-// store data to their request buffers. The result register is the W stage and a bypass source.
+// the branch target, its match with the prediction and the branch condition as one-hot selects. X computes, resolves
+// branches with a compare tree and hands MDU operations and store data to their request buffers. The result register
+// is the W stage and a bypass source.
 module alu
   import wattrelos_pkg::*;
 (
@@ -26,6 +27,8 @@ module alu
   output logic mispredict,
   output logic [INDEX_BITS-1:0] mispredict_index,
   output logic [31:0] redirect_pc,
+  output logic jump,
+  output logic [31:0] jump_target,
   output fault_t fault,
   output logic mdu_push,
   output logic [2:0] mdu_function,
@@ -35,6 +38,15 @@ module alu
   output logic [31:0] store_data,
   output issue_control_t execute_control
 );
+
+  localparam int RESULT_SUM = 0;
+  localparam int RESULT_LINK = 1;
+  localparam int RESULT_SHIFT_LEFT = 2;
+  localparam int RESULT_LESS = 3;
+  localparam int RESULT_XOR = 4;
+  localparam int RESULT_SHIFT_RIGHT = 5;
+  localparam int RESULT_OR = 6;
+  localparam int RESULT_AND = 7;
 
   // Payload of the issued entry, by one-hot select
   issue_payload_t payload;
@@ -56,23 +68,69 @@ module alu
   assign operand_a_base = payload.pc_relative ? pc : (read_control.source1_valid ? register_value[0] : 32'd0);
   assign operand_b_base = payload.immediate_valid ? payload.immediate : (read_control.source2_valid ? register_value[1] : 32'd0);
 
-  // Subtraction for SUB, SLT, SLTU and conditional branches
+  // Subtraction for SUB only, since the compares have their own tree
+  logic is_branch_read;
   logic subtract;
 
+  assign is_branch_read = (read_control.operation == OP_BRANCH);
+  assign subtract = ~is_branch_read & (payload.function_code == ALU_SUB);
+
+  // Compare signedness and branch condition
+  logic compare_signed;
+  logic take_always;
+  logic take_equal;
+  logic take_not_equal;
+  logic take_less;
+  logic take_greater_equal;
+
+  // JAL, JALR and the unused codes 8 to 15 are always taken
+  assign compare_signed = is_branch_read ? ~payload.function_code[1] : (payload.function_code == ALU_SLT);
+  assign take_always = payload.function_code[3] | (payload.function_code[2:1] == 2'b01);
+  assign take_equal = (payload.function_code == BRANCH_BEQ);
+  assign take_not_equal = (payload.function_code == BRANCH_BNE);
+  assign take_less = (payload.function_code == BRANCH_BLT) | (payload.function_code == BRANCH_BLTU);
+  assign take_greater_equal = (payload.function_code == BRANCH_BGE) | (payload.function_code == BRANCH_BGEU);
+
+  // Result select, one-hot
+  logic [7:0] result_select;
+
   always_comb begin
-    if (read_control.operation == OP_BRANCH) begin
-      subtract = (payload.function_code != BRANCH_JAL) & (payload.function_code != BRANCH_JALR);
+    result_select = '0;
+    if (is_branch_read) begin
+      result_select[RESULT_LINK] = 1'b1;
     end else begin
-      subtract = (payload.function_code == ALU_SUB) | (payload.function_code == ALU_SLT) | (payload.function_code == ALU_SLTU);
+      case (payload.function_code)
+        ALU_SLL: result_select[RESULT_SHIFT_LEFT] = 1'b1;
+        ALU_SLT: result_select[RESULT_LESS] = 1'b1;
+        ALU_SLTU: result_select[RESULT_LESS] = 1'b1;
+        ALU_XOR: result_select[RESULT_XOR] = 1'b1;
+        ALU_SRL: result_select[RESULT_SHIFT_RIGHT] = 1'b1;
+        ALU_SRA: result_select[RESULT_SHIFT_RIGHT] = 1'b1;
+        ALU_OR: result_select[RESULT_OR] = 1'b1;
+        ALU_AND: result_select[RESULT_AND] = 1'b1;
+        default: result_select[RESULT_SUM] = 1'b1;
+      endcase
     end
   end
+
+  // Mispredict of a taken branch other than JALR
+  logic branch_mispredict_if_taken;
+
+  assign branch_mispredict_if_taken = ~payload.immediate[1] & (~payload.predicted_taken | ~payload.target_match);
 
   // R to X
   logic [3:0] function_code;
   logic subtract_q;
+  logic compare_signed_q;
+  logic take_always_q;
+  logic take_equal_q;
+  logic take_not_equal_q;
+  logic take_less_q;
+  logic take_greater_equal_q;
+  logic branch_mispredict_if_taken_q;
+  logic [7:0] result_select_q;
   logic [29:0] pc_q;
   logic [31:0] branch_target_q;
-  logic target_match_q;
   logic predicted_taken_q;
   logic [31:0] predicted_target_q;
 
@@ -88,9 +146,16 @@ module alu
     execute_control <= read_control;
     function_code <= payload.function_code;
     subtract_q <= subtract;
+    compare_signed_q <= compare_signed;
+    take_always_q <= take_always;
+    take_equal_q <= take_equal;
+    take_not_equal_q <= take_not_equal;
+    take_less_q <= take_less;
+    take_greater_equal_q <= take_greater_equal;
+    branch_mispredict_if_taken_q <= branch_mispredict_if_taken;
+    result_select_q <= result_select;
     pc_q <= payload.pc;
     branch_target_q <= payload.immediate;
-    target_match_q <= payload.target_match;
     predicted_taken_q <= payload.predicted_taken;
     predicted_target_q <= payload.predicted_target;
   end
@@ -120,46 +185,64 @@ module alu
     .value(operand_b)
   );
 
-  // One adder for add, subtract and the compares
+  // Equal and less-than as a tree over halves, five levels deep with no carry chain. For a signed compare the
+  // sign bits order the other way round.
+  function automatic logic [1:0] compare(input logic [31:0] a, input logic [31:0] b, input logic signed_compare);
+    logic [31:0] equal;
+    logic [31:0] less;
+    equal = ~(a ^ b);
+    less = ~a & b;
+    less[31] = signed_compare ? (a[31] & ~b[31]) : (~a[31] & b[31]);
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * width) begin
+        less[low] = less[low + width] | (equal[low + width] & less[low]);
+        equal[low] = equal[low + width] & equal[low];
+      end
+    end
+    return {less[0], equal[0]};
+  endfunction
+
+  logic equal;
+  logic less;
+
+  assign {less, equal} = compare(operand_a, operand_b, compare_signed_q);
+
+  // One adder for add, subtract and the JALR target
   logic [31:0] sum;
-  logic carry;
-  logic less_signed;
-  logic less_unsigned;
   logic [31:0] logic_result;
 
   // The extra low bit feeds the carry-in, so the add stays one operator
   // verilator lint_off UNUSEDSIGNAL
-  logic [33:0] extended_sum;
+  logic [32:0] extended_sum;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign extended_sum = {1'b0, operand_a, 1'b1} + {1'b0, operand_b ^ {32{subtract_q}}, subtract_q};
+  assign extended_sum = {operand_a, 1'b1} + {operand_b ^ {32{subtract_q}}, subtract_q};
   assign sum = extended_sum[32:1];
-  assign carry = extended_sum[33];
-  assign less_unsigned = ~carry;
-  assign less_signed = (operand_a[31] != operand_b[31]) ? operand_a[31] : sum[31];
 
-  always_comb begin
-    case (function_code)
-      ALU_SLL: logic_result = operand_a << operand_b[4:0];
-      ALU_SLT: logic_result = {31'd0, less_signed};
-      ALU_SLTU: logic_result = {31'd0, less_unsigned};
-      ALU_XOR: logic_result = operand_a ^ operand_b;
-      ALU_SRL: logic_result = operand_a >> operand_b[4:0];
-      ALU_SRA: logic_result = $unsigned($signed(operand_a) >>> operand_b[4:0]);
-      ALU_OR: logic_result = operand_a | operand_b;
-      ALU_AND: logic_result = operand_a & operand_b;
-      default: logic_result = sum;
-    endcase
-  end
+  // Shifts and logic, with the late sum joining last
+  logic [31:0] early_result;
+  logic [31:0] link;
+
+  // SRL and SRA share one shifter, with the sign filled in only for SRA
+  // verilator lint_off UNUSEDSIGNAL
+  logic [32:0] shift_right;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign shift_right = $signed({function_code[3] & operand_a[31], operand_a}) >>> operand_b[4:0];
+  assign early_result = ({32{result_select_q[RESULT_LINK]}} & link)
+                      | ({32{result_select_q[RESULT_SHIFT_LEFT]}} & (operand_a << operand_b[4:0]))
+                      | {31'd0, result_select_q[RESULT_LESS] & less}
+                      | ({32{result_select_q[RESULT_XOR]}} & (operand_a ^ operand_b))
+                      | ({32{result_select_q[RESULT_SHIFT_RIGHT]}} & shift_right[31:0])
+                      | ({32{result_select_q[RESULT_OR]}} & (operand_a | operand_b))
+                      | ({32{result_select_q[RESULT_AND]}} & operand_a & operand_b);
+  assign logic_result = early_result | ({32{result_select_q[RESULT_SUM]}} & sum);
 
   // Branch resolution
   logic is_branch;
   logic is_jalr;
-  logic condition;
   logic taken;
-  logic [31:0] jump_target;
   logic [31:0] target;
-  logic target_matches;
   logic misaligned;
 
   assign is_branch = execute_valid & (execute_control.operation == OP_BRANCH);
@@ -167,17 +250,8 @@ module alu
   // JALR carries its immediate as operand b
   assign jump_target = {sum[31:1], 1'b0};
 
-  always_comb begin
-    case (function_code)
-      BRANCH_BEQ: condition = (operand_a == operand_b);
-      BRANCH_BNE: condition = (operand_a != operand_b);
-      BRANCH_BLT: condition = less_signed;
-      BRANCH_BGE: condition = ~less_signed;
-      BRANCH_BLTU: condition = less_unsigned;
-      BRANCH_BGEU: condition = ~less_unsigned;
-      default: condition = 1'b1;
-    endcase
-  end
+  assign taken = take_always_q | (take_equal_q & equal) | (take_not_equal_q & ~equal) | (take_less_q & less)
+               | (take_greater_equal_q & ~less);
 
   // JALR target against the prediction without the carry chain: rs1 + immediate equals the prediction when every
   // bit matches with the carry that the prediction implies from the bit below. Bit 0 of the target is cleared.
@@ -191,35 +265,35 @@ module alu
   assign jump_bit1 = operand_a[1] ^ operand_b[1] ^ implied_carry[1];
 
   // Link address
-  logic [31:0] link;
-
   assign link = {pc_q + 30'd1, 2'b00};
 
   // Everything but the condition is ready before it, so taken selects last
   logic misaligned_if_taken;
   logic mispredict_if_taken;
 
-  assign taken = condition;
   assign target = is_jalr ? jump_target : branch_target_q;
-  assign target_matches = is_jalr ? jump_matches : target_match_q;
   assign misaligned_if_taken = is_jalr ? jump_bit1 : branch_target_q[1];
-  assign mispredict_if_taken = ~misaligned_if_taken & (~predicted_taken_q | ~target_matches);
+  assign mispredict_if_taken = is_jalr ? (~jump_bit1 & (~predicted_taken_q | ~jump_matches)) : branch_mispredict_if_taken_q;
   assign misaligned = taken & misaligned_if_taken;
 
   assign mispredict = is_branch & (taken ? mispredict_if_taken : predicted_taken_q);
   assign mispredict_index = execute_control.sequence_number[INDEX_BITS-1:0];
-  assign redirect_pc = taken ? target : link;
+
+  // The redirect of a JALR is its sum, which retire joins last; redirect_pc holds every other case
+  assign redirect_pc = taken ? branch_target_q : link;
+  assign jump = is_jalr;
 
   assign fault.valid = is_branch & misaligned;
   assign fault.index = execute_control.sequence_number[INDEX_BITS-1:0];
   assign fault.cause = CAUSE_FETCH_MISALIGNED;
   assign fault.value = target;
 
-  // Completion of ALU and branch operations at the end of X; a faulting branch completes by its fault
+  // Completion of ALU and branch operations at the end of X. A faulting branch is marked complete too, and the
+  // commit buffer masks that with the registered fault, so the completion does not wait for the compare.
   logic writes_result;
 
   assign writes_result = (execute_control.operation == OP_ALU) | (execute_control.operation == OP_BRANCH);
-  assign completion.valid = execute_valid & writes_result & ~fault.valid;
+  assign completion.valid = execute_valid & writes_result;
   assign completion.index = execute_control.sequence_number[INDEX_BITS-1:0];
   assign write_announce = execute_valid & writes_result & execute_control.destination_valid;
   assign write_announce_tag = execute_control.destination;
@@ -244,7 +318,7 @@ module alu
 
   always_ff @(posedge clock) begin
     result_tag <= execute_control.destination;
-    result_value <= (execute_control.operation == OP_BRANCH) ? link : logic_result;
+    result_value <= logic_result;
   end
 
 endmodule

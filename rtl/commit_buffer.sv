@@ -2,7 +2,8 @@
 // entries in banks 2 and 3, so dispatch writes and retire reads one even and one odd entry a cycle. Each parity's
 // bank output holds the oldest unretired entry of that parity. It is read again in the cycle that entry retires,
 // and never in the cycle the entry is written. Completion, fault and mispredict flags live in flip-flops, and one
-// register keeps the cause and value of the oldest fault found after dispatch.
+// register keeps the cause and value of the oldest fault found after dispatch. Faults and mispredicts from X are
+// registered before they set their flags, and the head reads them from those registers in the cycle between.
 module commit_buffer
   import wattrelos_pkg::*;
 (
@@ -78,6 +79,24 @@ module commit_buffer
     assign fault[source] = {fault_valid[source], fault_q[source].index, fault_q[source].cause, fault_q[source].value};
   end
 
+  // Mispredict marks, registered like the faults
+  completion_t [1:0] mispredict_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      mispredict_q[0].valid <= 1'b0;
+      mispredict_q[1].valid <= 1'b0;
+    end else begin
+      mispredict_q[0].valid <= mispredict[0].valid;
+      mispredict_q[1].valid <= mispredict[1].valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    mispredict_q[0].index <= mispredict[0].index;
+    mispredict_q[1].index <= mispredict[1].index;
+  end
+
   // Flags
   logic [ENTRIES-1:0] complete_address;
   logic [ENTRIES-1:0] complete_data;
@@ -106,7 +125,7 @@ module commit_buffer
       for (int source = 0; source < 3; source++) begin
         faults = faults | (fault[source].valid & (fault[source].index == INDEX_BITS'(index)));
       end
-      mispredicts = (mispredict[0].valid & (mispredict[0].index == INDEX_BITS'(index))) | (mispredict[1].valid & (mispredict[1].index == INDEX_BITS'(index)));
+      mispredicts = (mispredict_q[0].valid & (mispredict_q[0].index == INDEX_BITS'(index))) | (mispredict_q[1].valid & (mispredict_q[1].index == INDEX_BITS'(index)));
 
       if (|written) begin
         complete_address[index] <= written[1] ? write_complete[1] : write_complete[0];
@@ -235,6 +254,9 @@ module commit_buffer
   logic [ENTRIES-1:0] head_select;
   logic [ENTRIES-1:0] second_select;
   logic [ENTRIES-1:0] complete;
+  logic [1:0][INDEX_BITS-1:0] slot_index;
+  logic [1:0] mispredict_now_at;
+  logic [1:0] alu_fault_now_at;
 
   assign head_parity = head[0];
   assign entry_valid[0] = held_valid[head_parity];
@@ -243,6 +265,20 @@ module commit_buffer
   assign entry[1] = head_parity ? read_word[0][$bits(commit_entry_t)-1:0] : read_word[1][$bits(commit_entry_t)-1:0];
   assign complete = complete_address & complete_data;
 
+  // Registered marks and ALU faults that hit the two head entries in the cycle before their flags are set. A branch
+  // that faults is marked complete in X, so its completion is held back here until its fault flag is set.
+  assign slot_index[0] = head[INDEX_BITS-1:0];
+  assign slot_index[1] = head[INDEX_BITS-1:0] + 1'b1;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      mispredict_now_at[slot] = (mispredict_q[0].valid & (mispredict_q[0].index == slot_index[slot]))
+                              | (mispredict_q[1].valid & (mispredict_q[1].index == slot_index[slot]));
+      alu_fault_now_at[slot] = (fault[0].valid & (fault[0].index == slot_index[slot]))
+                             | (fault[1].valid & (fault[1].index == slot_index[slot]));
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       head_select[index] = (head[INDEX_BITS-1:0] == INDEX_BITS'(index));
@@ -250,11 +286,11 @@ module commit_buffer
   end
 
   assign second_select = {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
-  assign entry_complete[0] = |(complete & head_select);
-  assign entry_complete[1] = |(complete & second_select);
+  assign entry_complete[0] = |(complete & head_select) & ~alu_fault_now_at[0];
+  assign entry_complete[1] = |(complete & second_select) & ~alu_fault_now_at[1];
   assign entry_fault[0] = |(faulted & head_select);
   assign entry_fault[1] = |(faulted & second_select);
-  assign entry_mispredict[0] = |(mispredicted & head_select);
-  assign entry_mispredict[1] = |(mispredicted & second_select);
+  assign entry_mispredict[0] = |(mispredicted & head_select) | mispredict_now_at[0];
+  assign entry_mispredict[1] = |(mispredicted & second_select) | mispredict_now_at[1];
 
 endmodule

@@ -136,6 +136,15 @@ module dispatch
   assign d2_advance = d2_valid & ~d2_stall;
   assign d1_advance = skid_valid & ~(d2_valid & d2_stall);
 
+  // a + b equals expected when every bit matches with the carry that expected implies from the bit below, so the
+  // compare needs no carry chain
+  function automatic logic sum_matches(input logic [31:0] a, input logic [31:0] b, input logic [31:0] expected);
+    logic [31:0] carry;
+    carry[0] = 1'b0;
+    carry[31:1] = (a[30:0] & b[30:0]) | ((a[30:0] | b[30:0]) & ~expected[30:0]);
+    return (a ^ b ^ carry ^ expected) == 32'd0;
+  endfunction
+
   // D1 decode
   slot_t [1:0] d1;
   logic [1:0] d1_slot_valid;
@@ -200,7 +209,7 @@ module dispatch
 
       // Branch target other than JALR, taken from the PC here rather than after issue
       target = d1_pc[slot] + uop.immediate;
-      decoded.target_match = (target == uop.predicted_target);
+      decoded.target_match = sum_matches(d1_pc[slot], uop.immediate, uop.predicted_target);
       if ((uop.unit == UNIT_FENCE) | (uop.unit == UNIT_FENCE_I)) begin
         decoded.immediate = 32'd0;
       end else if (is_branch & (uop.function_code != BRANCH_JALR)) begin

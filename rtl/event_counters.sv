@@ -1,5 +1,7 @@
 // Eight 48-bit event counters on clk, each behind a clock gate that opens only when its counter
-// changes, with events registered once so that a count shows one core cycle after its event. A
+// changes, with events registered once so that a count shows one core cycle after its event. Each
+// counter is kept as two 24-bit halves with the carry between them registered, and a read adds a
+// pending carry back in, so every read returns the exact count. A
 // clear from the AXI side flips a toggle beside a mask of the counters to clear, and an edge
 // detector on clk clears them, with the event of that core cycle, in exactly one core cycle.
 // Reads are taken on axi_clk, and a low-word read copies bits 47:32 into the snapshot that
@@ -28,7 +30,9 @@ module event_counters (
   logic            clear_pulse;
   logic [7:0]      clear;
   logic [7:0][1:0] pending_increment;
-  logic [47:0]     count [8];
+  logic [23:0]     count_low [8];
+  logic [23:0]     count_high [8];
+  logic [7:0]      count_carry;
   logic [47:0]     selected_count;
   logic [15:0]     snapshot;
   logic            core_reset_delayed;
@@ -71,9 +75,11 @@ module event_counters (
   for (genvar n = 0; n < 8; n++) begin : counter
     logic        update;
     logic        gated_clock;
-    logic [47:0] value;
+    logic [23:0] low;
+    logic [23:0] high;
+    logic        carry;
 
-    assign update = core_reset | clear[n] | (pending_increment[n] != 2'b0);
+    assign update = core_reset | clear[n] | (pending_increment[n] != 2'b0) | carry;
 
     clock_gate gate (
       .clock      (clk),
@@ -82,15 +88,21 @@ module event_counters (
       .gated_clock(gated_clock)
     );
 
+    // The carry out of the low half reaches the high half one core cycle later
     always_ff @(posedge gated_clock) begin
       if (core_reset || clear[n]) begin
-        value <= 48'b0;
+        low <= 24'b0;
+        high <= 24'b0;
+        carry <= 1'b0;
       end else begin
-        value <= value + 48'(pending_increment[n]);
+        {carry, low} <= {1'b0, low} + 25'(pending_increment[n]);
+        high <= high + 24'(carry);
       end
     end
 
-    assign count[n] = value;
+    assign count_low[n] = low;
+    assign count_high[n] = high;
+    assign count_carry[n] = carry;
   end
 
   // Snapshot
@@ -100,7 +112,8 @@ module event_counters (
     core_reset_delayed <= core_reset;
   end
 
-  assign selected_count = count[read_index];
+  // Selected counter, with its pending carry added
+  assign selected_count = {count_high[read_index] + 24'(count_carry[read_index]), count_low[read_index]};
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset || core_reset || core_reset_delayed) begin

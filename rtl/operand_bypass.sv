@@ -1,5 +1,6 @@
 // One operand from R to X. In R the source tag is compared with the destinations of the two ALU operations in X,
-// and in X the operand is taken from that ALU's result register instead of the value read in R.
+// and in X the operand is taken from that ALU's result register instead of the value read in R. The selects are
+// registered one-hot and the read value is registered as zero when a result replaces it, so X needs one AND-OR.
 module operand_bypass
   import wattrelos_pkg::*;
 (
@@ -13,24 +14,24 @@ module operand_bypass
   output logic [31:0] value
 );
 
+  // Hits in R, ALU0 first
+  logic [1:0] hit;
+
+  always_comb begin
+    for (int alu = 0; alu < 2; alu++) begin
+      hit[alu] = read_valid & execute_write_valid[alu] & (execute_write_tag[alu] == read_tag);
+    end
+  end
+
   logic [1:0] select;
   logic [31:0] value_q;
 
   always_ff @(posedge clock) begin
-    for (int alu = 0; alu < 2; alu++) begin
-      select[alu] <= read_valid & execute_write_valid[alu] & (execute_write_tag[alu] == read_tag);
-    end
-    value_q <= read_value;
+    select[0] <= hit[0];
+    select[1] <= ~hit[0] & hit[1];
+    value_q <= (|hit) ? 32'd0 : read_value;
   end
 
-  always_comb begin
-    if (select[0]) begin
-      value = result[0];
-    end else if (select[1]) begin
-      value = result[1];
-    end else begin
-      value = value_q;
-    end
-  end
+  assign value = ({32{select[0]}} & result[0]) | ({32{select[1]}} & result[1]) | value_q;
 
 endmodule

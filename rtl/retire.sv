@@ -17,6 +17,8 @@ module retire
   input logic lsu_drained,
   input logic execute_mispredict,
   input logic [31:0] execute_redirect_pc,
+  input logic [1:0] execute_jump,
+  input logic [1:0][31:0] execute_jump_target,
   output logic [1:0] retire,
   output logic flush,
   output logic front_end_block,
@@ -112,13 +114,20 @@ module retire
 
   // Payloads
   logic [31:0] head_pc;
+  logic [31:0] redirect_other;
+  logic [1:0] jump_select;
 
   assign head_pc = {entry[0].pc, 2'b00};
+
+  // A JALR target comes from its adder late, so it joins in the last AND-OR
+  assign redirect_other = fence_i_redirect ? head_pc + 32'd4 : execute_redirect_pc;
+  assign jump_select = execute_jump & {2{~fence_i_redirect}};
 
   always_ff @(posedge clock) begin
     fe_retire_pc[0] <= head_pc;
     fe_retire_pc[1] <= {entry[1].pc, 2'b00};
-    fe_redirect_pc <= fence_i_redirect ? head_pc + 32'd4 : execute_redirect_pc;
+    fe_redirect_pc <= ({32{~(|jump_select)}} & redirect_other) | ({32{jump_select[0]}} & execute_jump_target[0])
+                    | ({32{jump_select[1]}} & execute_jump_target[1]);
     fe_redirect_sync <= fence_i_redirect;
     fe_trap_pc <= head_pc;
     case (entry[0].kind)

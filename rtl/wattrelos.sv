@@ -375,6 +375,8 @@ module wattrelos
   logic [1:0] alu_mispredict;
   logic [1:0][INDEX_BITS-1:0] alu_mispredict_index;
   logic [1:0][31:0] alu_redirect_pc;
+  logic [1:0] alu_jump;
+  logic [1:0][31:0] alu_jump_target;
   fault_t [1:0] alu_fault;
   logic [1:0] alu_mdu_push;
   logic [1:0][2:0] alu_mdu_function;
@@ -408,6 +410,8 @@ module wattrelos
       .mispredict(alu_mispredict[pipe]),
       .mispredict_index(alu_mispredict_index[pipe]),
       .redirect_pc(alu_redirect_pc[pipe]),
+      .jump(alu_jump[pipe]),
+      .jump_target(alu_jump_target[pipe]),
       .fault(alu_fault[pipe]),
       .mdu_push(alu_mdu_push[pipe]),
       .mdu_function(alu_mdu_function[pipe]),
@@ -646,6 +650,8 @@ module wattrelos
     .lsu_drained(lsu_drained),
     .execute_mispredict(|alu_mispredict),
     .execute_redirect_pc(alu_mispredict[0] ? alu_redirect_pc[0] : alu_redirect_pc[1]),
+    .execute_jump({~alu_mispredict[0] & alu_jump[1], alu_mispredict[0] & alu_jump[0]}),
+    .execute_jump_target(alu_jump_target),
     .retire(retire),
     .flush(flush),
     .front_end_block(front_end_block),
