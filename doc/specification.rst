@@ -429,7 +429,9 @@ Physical registers and throughput
      - 5
      - 2
 
-We plan 48. Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load holds its registers far longer, so on load-heavy code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, against a floor of 1.98.
+Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, against a floor of 1.98.
+
+The plan was 48, to be moved toward whichever count brings the first synthesis nearest 50,000 cells. The flow's synthesis gave 66,688 cells at 48 (run ``synth_phys48`` in runs/), so every count in range lies above 50,000 and the smallest is nearest. At 44, though, the ``test=latency`` run, which keeps divides in flight while it times loads, measured an issue latency of 19 cycles against the limit of 5, because dispatch waited for a free register. At 45 and 46 it measured 3, as at 48. We use 46, one register above the smallest count that meets the latency limit, and each register saved from 48 is about 140 cells.
 
 Setup
 ~~~~~

@@ -5,7 +5,7 @@
 module wattrelos
   import wattrelos_pkg::*;
 #(
-  parameter int PHYS_REGS = 48
+  parameter int PHYS_REGS = 46
 ) (
   input logic clk,
   input logic axi_clk,
