@@ -62,6 +62,7 @@
       "tb/front_end_model.sv",
       "tb/lsu_model.sv",
       "tb/mdu_model.sv",
+      "tb/port3_model.sv",
       "tb/axi_master_model.sv",
       "tb/wattrelos_tb.sv"
     ],

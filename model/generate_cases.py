@@ -11,8 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wattrelos_model import (  # noqa: E402
-    DATA_BASE, DATA_WORDS, DUMP_BASE, HANDLER_PC, IMAGE_WORDS, MASK32,
-    SLOW_BASE, Machine, Program, merge_images, shadow_branches,
+    DATA_BASE, DATA_WORDS, DUMP_BASE, HANDLER_PC, IMAGE_LIMIT, MASK32,
+    SLOW_BASE, Machine, Program, SliceModel, merge_images, shadow_branches,
 )
 
 COMMAND = "python3 model/generate_cases.py"
@@ -35,7 +35,8 @@ RECORD_WINDOW = 9
 RECORD_START = 10
 RECORD_PREDICTOR = 11
 RECORD_IGNORE = 12
-RECORD_LOOP = 13
+RECORD_CHECKPOINT = 13
+CHECKPOINT_LIMIT = 160
 
 DATA_REGISTERS = ["t0", "t1", "t2", "a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7",
                   "s4", "s5", "s6", "s7", "s8", "s9", "s10", "s11", "gp", "tp", "sp"]
@@ -159,42 +160,296 @@ def latency():
             "note": "loads into an empty bypass queue beside busy ALU code and divide chains"}
 
 
-def pointer_chase():
-    rng = random.Random(3)
+def entry(name, head, setup):
+    """Setup code that runs into the loop head at address head.
+
+    Every section is entered by a jump and its loop bodies have even length,
+    so an odd setup keeps each loop head at the start of a pair.
+    """
+    count = len(Program(setup).image)
+    if count % 2 == 0:
+        setup = setup + [("nop",)]
+        count += 1
+    return [("org", head - 4 * count), f"{name}:"] + setup + [f"{name}_loop:"]
+
+
+def chase_loop(data, rng):
+    """The pointer chasing loop of the slice-training finding, at 0x100."""
     nodes = 48
     order = list(range(64))
     rng.shuffle(order)
     chain = order[:nodes]
-    data = {}
     for position, node in enumerate(chain):
         address = LIST_BASE + 16 * node
         following = chain[position + 1] if position + 1 < nodes else chain[0]
         data[(address - DATA_BASE) >> 2] = 16 * following
         data[(address + 8 - DATA_BASE) >> 2] = 0 if position + 1 == nodes else 1 + rng.randint(0, 1000)
         data[(address + 4 - DATA_BASE) >> 2] = random_word(rng)
-    items = clear_registers() + [
+    setup = [
         ("li", "a1", LIST_BASE),
         ("li", "a0", LIST_BASE + 16 * chain[0]),
         ("li", "t0", 0),
         ("li", "t1", 0),
     ]
-    prologue = Program(items)
-    padding = (0x100 - 4 * len(prologue.image)) // 4
-    items += [("nop",)] * padding
-    items += [
-        "loop:",
+    return entry("chase", 0x100, setup) + [
         ("lw", "t1", 8, "a0"),
         ("lw", "t0", 0, "a0"),
         ("add", "a0", "a1", "t0"),
-        "loop_branch:",
-        ("bne", "t1", "zero", "loop"),
-        ("loop_predictor", "loop_branch", nodes - 1),
+        "chase_branch:",
+        ("bne", "t1", "zero", "chase_loop"),
+        ("loop_predictor", "chase_branch", nodes - 1),
+        ("j", "example"),
     ]
-    items += dump()
+
+
+def example_loop(iterations):
+    """The loop of the specification's example of learning a slice, at 0x200."""
+    setup = [
+        ("li", "a2", SLOW_BASE),
+        ("li", "a0", DATA_BASE),
+        ("li", "a1", 0),
+        ("li", "a3", iterations),
+    ]
+    return entry("example", 0x200, setup) + [
+        ("lw", "t2", 0, "a2"),
+        ("add", "t3", "t3", "t2"),
+        ("slli", "t0", "a1", 2),
+        ("add", "t1", "a0", "t0"),
+        ("lw", "t4", 0, "t1"),
+        ("add", "t5", "t5", "t4"),
+        ("addi", "a1", "a1", 1),
+        "example_branch:",
+        ("bne", "a1", "a3", "example_loop"),
+        ("loop_predictor", "example_branch", iterations - 1),
+        ("j", "same_pc_0"),
+    ]
+
+
+def data_base(pc):
+    """auipc immediate that gives DATA_BASE plus the low bits of its own PC."""
+    return ((DATA_BASE - (pc & ~0xFFF)) >> 12) & 0xFFFFF
+
+
+def spread_loop(name, address, iterations, shape, following):
+    """A loop of 64 at a far page whose load slices mark an instruction in every bank.
+
+    Each chain makes its address from the induction register s0: andi for the
+    index, auipc for the base, add for the address, then loads from it. The
+    consumer of a load sits in the next chain, so an add in slot 0 finds its
+    index two pairs back, in the producer table, and an add in slot 1 finds
+    it in the pair ahead. The page-dependent shape adds AUIPC, JAL and MUL
+    results that stay in the main queue and end in the register dump, and
+    squares the index with a MUL that the slice takes to the bypass queue.
+    """
+    sets = [("a0", "a1", "t2", "a2"), ("a3", "a4", "a5", "a6"), ("s2", "s3", "s4", "s5")]
+    body = [("addi", "s0", "s0", 4)]
+    previous = None
+    chain = 0
+    extra = 3 if shape == "page_dependent" else 0
+    tail = 2 + (2 if shape == "page_dependent" else 0)
+    while len(body) + 5 + extra + tail <= 63:
+        # The register set with t2 goes where its add is in slot 0
+        add_index = len(body) + (3 if previous else 2)
+        base, index, pointer, value = sets[0] if add_index % 2 == 0 else sets[1 + chain % 2]
+        pc = address + 4 * (len(body) + (2 if previous else 1))
+        items = [("mul", index, "s0", "s0") if shape == "page_dependent" else ("andi", index, "s0", 0x3FC)]
+        if previous:
+            items.append(("xor", "s11", "s11", previous))
+        items += [("auipc", base, data_base(pc)), ("add", pointer, base, index),
+                  ("lw", value, 4 * (chain % 4), pointer)]
+        if shape == "page_dependent":
+            items += [("auipc", "s10", 0x12345 + chain), ("xor", "s9", "s9", "s10"), ("mul", "t3", "s10", "s9")]
+        body += items
+        previous = value
+        chain += 1
+    if shape == "page_dependent":
+        body += [("jal", "ra", (f"{name}_link", 0)), f"{name}_link:", ("xor", "s9", "s9", "ra")]
+    body.append(("xor", "s11", "s11", previous))
+    body += [("addi", "s1", "s1", -1)]
+    while sum(1 for item in body if not isinstance(item, str)) < 63:
+        body.insert(-1, ("nop",))
+    assert sum(1 for item in body if not isinstance(item, str)) == 63
+    return entry(name, address, [("li", "s0", 0), ("li", "s1", iterations)]) + body + [
+        f"{name}_branch:",
+        ("bne", "s1", "zero", f"{name}_loop"),
+        ("loop_predictor", f"{name}_branch", iterations - 1),
+        ("j", following),
+    ]
+
+
+def producer_sweep(name, address, slot, iterations, following):
+    """A loop of 64 in which each register but s1 has a marked producer that a load reads two pairs later.
+
+    The load finds its base in the producer table rather than in the pair
+    ahead of it, and the producers of the loop all sit in one slot. Odd
+    registers come first, so each is read before its even neighbour is
+    written in this loop.
+    """
+    registers = [f"x{number}" for number in list(range(1, 32, 2)) + list(range(2, 32, 2)) if number != 9]
+    pairs = []
+    for number, register in enumerate(registers):
+        pc = address + 8 * number + 4 * slot
+        producer = ("auipc", register, data_base(pc))
+        if number < 2:
+            other = [("nop",), ("addi", "s1", "s1", -1)][number]
+        else:
+            other = ("lw", "zero", 0, registers[number - 2])
+        pairs.append([producer, other] if slot == 0 else [other, producer])
+    pairs.append([("nop",), ("lw", "zero", 0, registers[-2])] if slot == 0 else [("lw", "zero", 0, registers[-2]), ("nop",)])
+    body = [item for pair in pairs for item in pair] + [("lw", "zero", 0, registers[-1])]
+    assert len(body) == 63
+    return entry(name, address, [("li", "s1", iterations)]) + body + [
+        f"{name}_branch:",
+        ("bne", "s1", "zero", f"{name}_loop"),
+        ("loop_predictor", f"{name}_branch", iterations - 1),
+        ("j", following),
+    ]
+
+
+def same_pc_loop(number, address, order, iterations, following):
+    """A loop of two pairs whose first pair trains a PC of its own next instance.
+
+    The training write of a pair meets the lookups of the pair two behind it,
+    here the same pair in the next iteration, so a lookup and a training
+    write meet in one bank with the same PC. The order names the write slot
+    and the lookup slot of that PC. In the write 1 orders the marked add
+    also trains the producer of s5, outside the loop, as the older write.
+    s2 walks the data in steps of 8 and ends the loop.
+    """
+    name = f"same_pc_{number}"
+    step = ("addi", "s2", "s2", 8)
+    load = ("lw", "zero", 0, "s2")
+    address_add = ("add", "s4", "s5", "s2")
+    first, second = {
+        "write 0, slot 0": ([step, load], [("nop",), ("bne", "s2", "s3", f"{name}_loop")]),
+        "write 0, slot 1": ([load, step], [("nop",), ("bne", "s2", "s3", f"{name}_loop")]),
+        "write 1, slot 0": ([step, address_add], [("lw", "zero", 0, "s4"), ("bne", "s2", "s3", f"{name}_loop")]),
+        "write 1, slot 1": ([address_add, step], [("lw", "zero", 0, "s4"), ("bne", "s2", "s3", f"{name}_loop")]),
+    }[order]
+    start = 0x0001_1000 + 0x80 * number
+    setup = [("li", "s2", start), ("li", "s3", start + 8 * iterations), ("li", "s5", 0)]
+    return entry(name, address, setup) + first + second[:1] + [
+        f"{name}_branch:",
+        second[1],
+        ("loop_predictor", f"{name}_branch", iterations - 1),
+        ("j", following),
+    ]
+
+
+def double_write_loop(address, iterations, following):
+    """Two candidates of one pair in one bank, every iteration: the older writes, the younger is dropped.
+
+    The producers of s5 and s6 run once, outside the loop, 64 bytes apart.
+    """
+    return [
+        ("org", address - 64),
+        "double_write:",
+        ("li", "s5", DATA_BASE),
+        ("j", "double_write_second"),
+        ("org", address),
+        "double_write_second:",
+        ("li", "s6", 0x100),
+        ("li", "s2", 0),
+        ("li", "s3", 8 * iterations),
+        "double_write_loop:",
+        ("add", "s4", "s5", "s6"),
+        ("addi", "s2", "s2", 8),
+        ("lw", "zero", 0, "s4"),
+        "double_write_branch:",
+        ("bne", "s2", "s3", "double_write_loop"),
+        ("loop_predictor", "double_write_branch", iterations - 1),
+        ("j", following),
+    ]
+
+
+def slice_checkpoints(case, heads, margin=2):
+    """Front-end pauses around the steady iterations of each loop, and the counts expected between them.
+
+    The front end stops before each loop, before its first steady iteration
+    and before its last iteration, and the bench reads the counters once the
+    block has drained. A loop is steady from the iteration after which every
+    iteration has the same events in the model. Its window from margin
+    iterations later must be exact, and so is every other window in which
+    no lookup can take a training write's bank. A window with such a write
+    is checked only on its retire count.
+    """
+    image, predictors = merge_images(*case["programs"])
+    program = case["programs"][0]
+    trace = Machine(image, case["data"], predictors).run(program.origin)
+    assert not trace.flushes
+    pcs = [entry["pc"] for entry in trace.commits]
+    steered = SliceModel(image, pcs).run()
+    plain = SliceModel(image, pcs, steer=False, train=False).run()
+
+    def sums(events, first, last):
+        total = {"bypass": 0, "written": 0, "dropped": 0, "conflicts": 0}
+        for event in events[first // 2:last // 2]:
+            for key in total:
+                total[key] += event[key]
+        return total
+
+    pauses = []
+    for head in heads:
+        positions = [index for index, pc in enumerate(pcs) if pc == program.labels[head]]
+        assert all(position % 2 == 0 for position in positions), f"{head} starts inside a pair"
+        iterations = [sums(steered, positions[number], positions[number + 1]) for number in range(len(positions) - 1)]
+        settled = len(iterations) - 1
+        while settled > 0 and iterations[settled - 1] == iterations[-1]:
+            settled -= 1
+        first = settled + margin
+        last = len(positions) - 1
+        assert last - first >= 4, f"{head} has too few steady iterations"
+        pauses += [(positions[0], False), (positions[first], False), (positions[last], True)]
+
+    checkpoints = []
+    previous = 0
+    for position, steady in pauses:
+        window = sums(steered, previous, position)
+        if steady:
+            assert window["conflicts"] == 0, f"a lookup can take a training write before {position}"
+        checkpoints.append({"position": position, "exact": window["conflicts"] == 0, "bypass": window["bypass"],
+                            "plain": sums(plain, previous, position)["bypass"],
+                            "written": window["written"], "dropped": window["dropped"],
+                            "retired": position - previous})
+        previous = position
+    assert len(checkpoints) <= CHECKPOINT_LIMIT
+    return checkpoints
+
+
+def pointer_chase():
+    rng = random.Random(3)
+    data = random_data(rng, 0x0001_0000, 0x0001_1400)
+    spread_iterations = 12
+    same_pc_iterations = 12
+    items = clear_registers() + [
+        ("nop",),
+        ("j", "sweep_0"),
+    ]
+    items += producer_sweep("sweep_0", 0x3C3C_3200, 0, 8, "sweep_1")
+    items += producer_sweep("sweep_1", 0xC3C3_CD00, 1, 8, "spread_a")
+    items += spread_loop("spread_a", 0x5555_5540, spread_iterations, "plain", "spread_b")
+    items += spread_loop("spread_b", 0xAAAA_A540, spread_iterations, "page_dependent", "chase")
+    items += chase_loop(data, rng)
+    items += example_loop(10)
+    # A same-PC meeting in each bank and lookup slot, each loop at its own page and row
+    orders = ["write 0, slot 0", "write 0, slot 1", "write 1, slot 0", "write 1, slot 1"]
+    meetings = [(bank, number % 4 if bank % 2 == 0 else (number + 2) % 4) for bank in range(16) for number in range(2)]
+    for number, (bank, order) in enumerate(meetings):
+        slot = order % 2
+        page = ((0x2468A + 0x3C3C7 * number) & 0xFFFFF) << 12
+        row = (5 + 23 * number) % 64
+        address = page | (row << 6) | (((bank - slot) % 16) << 2)
+        following = f"same_pc_{number + 1}" if number + 1 < len(meetings) else "double_write"
+        items += same_pc_loop(number, address, orders[order], same_pc_iterations, following)
+    items += double_write_loop(0x0BAD_0D90, same_pc_iterations, "finish")
+    items += [("org", 0x300), "finish:"] + dump()
     program = Program(items + HANDLER)
-    assert program.labels["loop"] == 0x100
-    return {"programs": [program], "data": data, "loop": nodes,
-            "note": "pointer chasing loop of the slice-training finding, 48 iterations"}
+    heads = ["sweep_0_loop", "sweep_1_loop", "spread_a_loop", "spread_b_loop", "chase_loop", "example_loop"]
+    heads += [f"same_pc_{number}_loop" for number in range(len(meetings))] + ["double_write_loop"]
+    case = {"programs": [program], "data": data,
+            "note": "slice training on register sweeps, spread slices, pointer chasing, same-PC meetings and double writes"}
+    case["checkpoints"] = slice_checkpoints(case, heads)
+    return case
 
 
 def mispredict_trap():
@@ -500,9 +755,13 @@ def axi_registers():
 
 
 def random_program(seed, length, weights, extras=()):
-    """Random RV32IM code that ends, with traps resumed through t6."""
+    """Random RV32IM code that ends, with traps resumed through t6.
+
+    It opens with a mispredicted branch, so the first flush restores the map
+    from the retirement map as reset left it.
+    """
     rng = random.Random(seed)
-    items = clear_registers()
+    items = [("beq", "zero", "zero", "begin", "not_taken"), "begin:"] + clear_registers()
     for register in DATA_REGISTERS:
         items.append(("li", register, random_word(rng) if rng.random() < 0.7 else rng.randint(-8, 8)))
     bases = {
@@ -556,8 +815,14 @@ def random_program(seed, length, weights, extras=()):
     def prediction():
         return rng.choice(["taken", "not_taken", None])
 
+    # The second half runs at a far page, so PCs, traps and redirects carry high bits
+    far_page = (0xA5A5_A000 ^ (seed << 20)) & MASK32
+    moved = False
     count = 0
     while count < length:
+        if not moved and count >= length // 2:
+            items += [("j", "far_half"), ("org", far_page + 0x100), "far_half:"]
+            moved = True
         kind = rng.choices(list(weights["blocks"]), list(weights["blocks"].values()))[0]
         if kind == "simple":
             items.append(simple())
@@ -704,8 +969,11 @@ def trace_records(trace, start, case, image):
         records.append(record(RECORD_WINDOW, case["window"][0] | (case["window"][1] << 32)))
     if "ignore" in case:
         records.append(record(RECORD_IGNORE, case["ignore"][0] | (case["ignore"][1] << 32)))
-    if "loop" in case:
-        records.append(record(RECORD_LOOP, case["loop"]))
+    for checkpoint in case.get("checkpoints", []):
+        records.append(record(RECORD_CHECKPOINT, checkpoint["position"] | (checkpoint["exact"] << 20)
+                              | (checkpoint["bypass"] << 21) | (checkpoint["plain"] << 37)
+                              | (checkpoint["written"] << 53) | (checkpoint["dropped"] << 69)
+                              | (checkpoint["retired"] << 85)))
     return records
 
 
@@ -729,9 +997,9 @@ def memory_lines(words):
 def write_case(name, case):
     image, predictors = merge_images(*case["programs"])
     case["predictors"] = predictors
-    assert all(pc < 4 * IMAGE_WORDS for pc in image)
-    image_lines = [f"@{pc >> 2:03x} {(1 << 94) | image[pc].encode():024x}" for pc in sorted(image)]
-    write_file(f"{name}.image.hex", f"{name}, instruction image, {{valid, uop_t}} per word", image_lines)
+    assert len(image) <= IMAGE_LIMIT
+    image_lines = [f"{(1 << 126) | (pc << 94) | image[pc].encode():032x}" for pc in sorted(image)]
+    write_file(f"{name}.image.hex", f"{name}, instruction image, {{valid, PC, uop_t}} per instruction", image_lines)
     write_file(f"{name}.data.hex", f"{name}, initial data memory from 0x{DATA_BASE:08x}",
                memory_lines(case["data"]))
 

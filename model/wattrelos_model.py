@@ -3,11 +3,12 @@
 It runs a stream of decoded RV32IM instructions (uop_t of wattrelos_pkg)
 from an image indexed by PC and records what the ports must show: the
 retire order, traps, redirects, the LSU and MDU traffic and the final data
-memory. The testbench compares the RTL against these traces.
+memory. The testbench compares the RTL against these traces. SliceModel
+gives the steering and training counts of a stream with no flush.
 """
 
 # Memory map, as in the testbench
-IMAGE_WORDS = 1024
+IMAGE_LIMIT = 4096
 HANDLER_PC = 0x800
 DATA_BASE = 0x0001_0000
 DATA_WORDS = 4096
@@ -211,7 +212,7 @@ class Program:
                 continue
             for uop in self._expand(item, location):
                 assert location not in self.image, hex(location)
-                assert location % 4 == 0 and location < 4 * IMAGE_WORDS
+                assert location % 4 == 0 and 0 <= location <= MASK32
                 if not (uop.unit == UNIT_BRANCH and uop.predicted_taken):
                     uop.predicted_target = (location + 4) & MASK32
                 self.image[location] = uop
@@ -693,3 +694,118 @@ def shadow_branches(image, commits, depth=72):
                 count += 1
                 break
     return count
+
+
+# Slice table: bank PC[5:2], row PC[11:6], tag PC[31:12]
+def slice_bank(pc):
+    return (pc >> 2) & 0xF
+
+
+def slice_row(pc):
+    return (pc >> 6) & 0x3F
+
+
+def slice_tag(pc):
+    return pc >> 12
+
+
+def register_use(uop):
+    """The sources that an instruction reads and whether it writes rd, as dispatch decodes them."""
+    if uop.fetch_fault or uop.illegal or uop.unit == UNIT_SYSTEM:
+        return False, False, False
+    branch = uop.unit == UNIT_BRANCH
+    jump = branch and uop.function_code in (BRANCH_JAL, BRANCH_JALR)
+    memory = uop.unit in (UNIT_LOAD, UNIT_STORE)
+    uses1 = bool(uop.rs1_valid and uop.rs1 and (
+        (uop.unit == UNIT_ALU and not uop.pc_relative) or (branch and uop.function_code != BRANCH_JAL)
+        or memory or uop.unit == UNIT_MDU))
+    uses2 = bool(uop.rs2_valid and uop.rs2 and (
+        (uop.unit == UNIT_ALU and not uop.immediate_valid) or (branch and not jump)
+        or uop.unit in (UNIT_STORE, UNIT_MDU)))
+    writes = bool(uop.rd_valid and uop.rd and uop.unit in (UNIT_ALU, UNIT_BRANCH, UNIT_LOAD, UNIT_MDU))
+    return uses1, uses2, writes
+
+
+def pair_lookups(pcs):
+    """The PCs that a pair looks up: slot 1 only when its bank differs from slot 0's."""
+    if len(pcs) == 2 and slice_bank(pcs[1]) != slice_bank(pcs[0]):
+        return list(pcs)
+    return [pcs[0]]
+
+
+class SliceModel:
+    """Marks, steering and training writes of a stream dispatched two at a time.
+
+    The pipeline shows a pair's training writes to the lookups of the pair two
+    behind it, or of the next pair after a bubble in the front end, which the
+    slice-training runs have only at their pauses. A lookup of another PC in
+    that bank may take the bank, so the model drops every such write and
+    counts it as a conflict. A stretch with no conflict has exact counts, and
+    with conflicts the block learns a slice no later than the model.
+    """
+
+    def __init__(self, image, pcs, steer=True, train=True):
+        self.image = image
+        self.pairs = [pcs[start:start + 2] for start in range(0, len(pcs), 2)]
+        self.lookups = [pair_lookups(pair) for pair in self.pairs]
+        self.steer = steer
+        self.train = train
+        self.table = {}
+        self.producers = {}
+        self.pending = []
+
+    def hit(self, pc):
+        return self.table.get((slice_bank(pc), slice_row(pc))) == slice_tag(pc)
+
+    def conflicted(self, number, pc):
+        for later in self.lookups[number + 1:number + 3]:
+            for other in later:
+                if other != pc and slice_bank(other) == slice_bank(pc):
+                    return True
+        return False
+
+    def pair(self, number):
+        pcs = self.pairs[number]
+        if len(self.pending) == 2:
+            for pc in self.pending.pop(0):
+                self.table[(slice_bank(pc), slice_row(pc))] = slice_tag(pc)
+        marks = [pc in self.lookups[number] and self.hit(pc) for pc in pcs]
+
+        # Steering and candidates, oldest first
+        bypass = 0
+        candidates = []
+        written_here = {}
+        for slot, pc in enumerate(pcs):
+            uop = self.image[pc]
+            uses1, uses2, writes = register_use(uop)
+            trap = uop.fetch_fault or uop.illegal or uop.unit == UNIT_SYSTEM
+            if not trap and (uop.unit in (UNIT_LOAD, UNIT_STORE, UNIT_FENCE, UNIT_FENCE_I)
+                             or (uop.unit in (UNIT_ALU, UNIT_MDU) and marks[slot] and self.steer)):
+                bypass += 1
+            sources = [(uses1 and (uop.unit in (UNIT_LOAD, UNIT_STORE) or marks[slot]), uop.rs1),
+                       (uses2 and marks[slot] and uop.unit != UNIT_STORE, uop.rs2)]
+            for wanted, register in sources:
+                producer = written_here.get(register, self.producers.get(register))
+                if wanted and producer is not None and not producer[1]:
+                    candidates.append(producer[0])
+            if writes:
+                written_here[uop.rd] = (pc, marks[slot])
+        self.producers.update(written_here)
+
+        # Two oldest candidates; of two in one bank the younger is dropped
+        attempts = candidates[:2] if self.train else []
+        made = []
+        dropped = 0
+        conflicts = 0
+        for pc in attempts:
+            if any(slice_bank(other) == slice_bank(pc) for other in made):
+                dropped += 1
+            elif self.conflicted(number, pc):
+                conflicts += 1
+            else:
+                made.append(pc)
+        self.pending.append(made)
+        return {"bypass": bypass, "written": len(made), "dropped": dropped, "conflicts": conflicts}
+
+    def run(self):
+        return [self.pair(number) for number in range(len(self.pairs))]

@@ -191,6 +191,95 @@ module axi_master_model
     end
   endtask
 
+  // Write address and data alone, leaving the response pending with bready low
+  task automatic write_request(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic address_done;
+    logic data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    wait_out_of_reset();
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      address_done = address_done || (axi_awvalid && axi_awready);
+      data_done = data_done || (axi_wvalid && axi_wready);
+      #(delay);
+      axi_awvalid = !address_done;
+      axi_wvalid = !data_done;
+    end
+  endtask
+
+  // Three reads offered back to back with rready low, so that the read address buffer fills, then answered in order
+  task automatic read_queue(input logic [11:0] addresses [3], output logic [31:0] data [3], output logic [1:0] responses [3]);
+    int taken;
+    int answered;
+    taken = 0;
+    answered = 0;
+    wait_out_of_reset();
+    axi_rready = 1'b0;
+    axi_araddr = addresses[0];
+    axi_arvalid = 1'b1;
+    while (taken < 3) begin
+      @(posedge axi_clk);
+      if (axi_arvalid && axi_arready) taken = taken + 1;
+      #(delay);
+      axi_arvalid = taken < 3;
+      if (taken < 3) axi_araddr = addresses[taken];
+    end
+    axi_rready = 1'b1;
+    while (answered < 3) begin
+      @(posedge axi_clk);
+      if (axi_rvalid && axi_rready) begin
+        data[answered] = axi_rdata;
+        responses[answered] = axi_rresp;
+        answered = answered + 1;
+      end
+      #(delay);
+      axi_rready = answered < 3;
+    end
+  endtask
+
+  // Three writes offered back to back with bready low, so that both write buffers fill, then answered in order
+  task automatic write_queue(input logic [11:0] addresses [3], input logic [31:0] data [3], output logic [1:0] responses [3]);
+    int addresses_done;
+    int data_done;
+    int answered;
+    addresses_done = 0;
+    data_done = 0;
+    answered = 0;
+    wait_out_of_reset();
+    axi_bready = 1'b0;
+    axi_awaddr = addresses[0];
+    axi_wdata = data[0];
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    while (addresses_done < 3 || data_done < 3) begin
+      @(posedge axi_clk);
+      if (axi_awvalid && axi_awready) addresses_done = addresses_done + 1;
+      if (axi_wvalid && axi_wready) data_done = data_done + 1;
+      #(delay);
+      axi_awvalid = addresses_done < 3;
+      axi_wvalid = data_done < 3;
+      if (addresses_done < 3) axi_awaddr = addresses[addresses_done];
+      if (data_done < 3) axi_wdata = data[data_done];
+    end
+    axi_bready = 1'b1;
+    while (answered < 3) begin
+      @(posedge axi_clk);
+      if (axi_bvalid && axi_bready) begin
+        responses[answered] = axi_bresp;
+        answered = answered + 1;
+      end
+      #(delay);
+      axi_bready = answered < 3;
+    end
+  endtask
+
   // Write address, write data and read address offered in one cycle
   task automatic write_read_together(input logic [11:0] address, input logic [31:0] data,
                                      output logic [31:0] read_data, output logic same_cycle);

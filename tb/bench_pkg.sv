@@ -5,7 +5,7 @@ package bench_pkg;
   localparam logic [31:0] DATA_BASE = 32'h0001_0000;
   localparam logic [31:0] DATA_END = 32'h0001_4000;
   localparam int DATA_WORDS = 4096;
-  localparam int IMAGE_WORDS = 1024;
+  localparam int IMAGE_LIMIT = 4096;
   localparam logic [31:0] SLOW_BASE = 32'h0001_3000;
   localparam logic [31:0] SLOW_END = 32'h0001_3100;
   localparam logic [31:0] DATA_TRIGGER = 32'h0BAD_F00D;
@@ -24,7 +24,8 @@ package bench_pkg;
   localparam logic [3:0] RECORD_START = 4'd10;
   localparam logic [3:0] RECORD_PREDICTOR = 4'd11;
   localparam logic [3:0] RECORD_IGNORE = 4'd12;
-  localparam logic [3:0] RECORD_LOOP = 4'd13;
+  localparam logic [3:0] RECORD_CHECKPOINT = 4'd13;
+  localparam int CHECKPOINT_LIMIT = 160;
 
   // AXI register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;

@@ -1,5 +1,6 @@
 // Fetches pairs from the instruction image along the predicted path and
 // checks every retire, trap and redirect against the model's commit trace.
+// At each checkpoint of the trace it stops fetching until the bench resumes it.
 module front_end_model
   import bench_pkg::*;
 (
@@ -28,12 +29,16 @@ module front_end_model
 
   output logic done,
   output int last_progress_cycle,
-  output int store_with_mispredict
+  output int store_with_mispredict,
+  output int in_flight,
+  output logic paused,
+  input  logic resume
 );
 
   localparam int COMMIT_LIMIT = 16384;
 
-  logic [94:0] image [IMAGE_WORDS];
+  logic [126:0] image_words [IMAGE_LIMIT];
+  logic [93:0] image [logic [31:0]];
   logic [127:0] records [RECORD_LIMIT];
 
   // Commit trace
@@ -54,6 +59,12 @@ module front_end_model
   string second_case_name;
   settings_t settings;
 
+  // Checkpoints, as counts of instructions taken
+  int checkpoint_position [CHECKPOINT_LIMIT];
+  int checkpoint_total;
+  int checkpoint_next;
+  int accepted_count;
+
   // Redirect bookkeeping
   logic required_received;
   logic required_pending;
@@ -65,7 +76,6 @@ module front_end_model
   logic previous_in_reset;
 
   // Fetch state
-  int in_flight;
   logic [31:0] fetch_pc;
   logic offering;
   int gap;
@@ -78,6 +88,7 @@ module front_end_model
     for (int i = 0; i < RECORD_LIMIT; i++) records[i] = '0;
     $readmemh(case_path(name, "trace"), records);
     commit_count = 0;
+    checkpoint_total = 0;
     start = 32'h0;
     for (int i = 0; i < RECORD_LIMIT; i++) begin
       value = records[i];
@@ -93,6 +104,10 @@ module front_end_model
         end
         RECORD_RETIRE: add_commit(2'd1, value[31:0], value[63:32], 4'h0, value[64], value[65], int'(value[97:66]));
         RECORD_TRAP: add_commit(2'd2, value[31:0], value[67:36], value[35:32], 1'b0, 1'b0, 0);
+        RECORD_CHECKPOINT: begin
+          checkpoint_position[checkpoint_total] = int'(value[19:0]);
+          checkpoint_total = checkpoint_total + 1;
+        end
         default: ;
       endcase
     end
@@ -127,7 +142,7 @@ module front_end_model
 
   function automatic logic [93:0] presented_uop(input logic [31:0] pc, input int extra);
     logic [93:0] uop;
-    uop = image[pc[11:2]][93:0];
+    uop = image[pc];
     if (predictor_limit.exists(pc)) begin
       int seen;
       seen = accepted_times.exists(pc) ? accepted_times[pc] : 0;
@@ -140,7 +155,7 @@ module front_end_model
   endfunction
 
   function automatic logic fetchable(input logic [31:0] pc);
-    return pc[1:0] == 2'b00 && pc < 32'(4 * IMAGE_WORDS) && image[pc[11:2]][94];
+    return pc[1:0] == 2'b00 && image.exists(pc);
   endfunction
 
   function automatic logic [31:0] following_pc(input logic [31:0] pc, input logic [93:0] uop);
@@ -156,8 +171,11 @@ module front_end_model
     test = test_name();
     settings = settings_for_test(test);
     second_case_name = second_case_for_test(test);
-    for (int i = 0; i < IMAGE_WORDS; i++) image[i] = '0;
-    $readmemh(case_path(case_for_test(test), "image"), image);
+    for (int i = 0; i < IMAGE_LIMIT; i++) image_words[i] = '0;
+    $readmemh(case_path(case_for_test(test), "image"), image_words);
+    for (int i = 0; i < IMAGE_LIMIT; i++) begin
+      if (image_words[i][126]) image[image_words[i][125:94]] = image_words[i][93:0];
+    end
     second_start_pc = 32'h0;
     if (second_case_name != "") begin
       load_trace(second_case_name, second_start_pc);
@@ -183,6 +201,9 @@ module front_end_model
     last_progress_cycle = 0;
     store_with_mispredict = 0;
     in_flight = 0;
+    checkpoint_next = 0;
+    accepted_count = 0;
+    paused = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -246,7 +267,7 @@ module front_end_model
           end
           if (commit_mispredict[position]) begin
             if (!required_received) fail(cycle, $sformatf("mispredicted branch %h retired without its redirect", commit_pc[position]));
-            if (slot == 1 && image[fe_retire_pc[0][11:2]][2:0] == 3'd3) store_with_mispredict = store_with_mispredict + 1;
+            if (slot == 1 && image[fe_retire_pc[0]][2:0] == 3'd3) store_with_mispredict = store_with_mispredict + 1;
             required_received = 1'b0;
             required_pending = 1'b0;
             branch_retired = 1'b1;
@@ -325,6 +346,7 @@ module front_end_model
       for (int slot = 0; slot < 2; slot++) begin
         if (fe_valid[slot]) begin
           in_flight = in_flight + 1;
+          accepted_count = accepted_count + 1;
           accepted_times[fe_pc[slot]] = (accepted_times.exists(fe_pc[slot]) ? accepted_times[fe_pc[slot]] : 0) + 1;
         end
       end
@@ -345,11 +367,19 @@ module front_end_model
       fetch_pc = second_start_pc;
       offering = 1'b0;
       gap = 0;
+      accepted_count = 0;
+      checkpoint_next = 0;
+    end
+    if (resume && paused) begin
+      paused = 1'b0;
+      checkpoint_next = checkpoint_next + 1;
     end
 
-    // The window limit keeps a run from filling the commit buffer
+    // A checkpoint holds fetch, and the window limit keeps a run from filling the commit buffer
     if (!offering && enable) begin
-      if (gap > 0) begin
+      if (checkpoint_next < checkpoint_total && accepted_count == checkpoint_position[checkpoint_next]) begin
+        paused = 1'b1;
+      end else if (gap > 0) begin
         gap = gap - 1;
       end else if (settings.front_end_window > 0 && in_flight + 2 > settings.front_end_window) begin
         gap = 0;
@@ -361,7 +391,8 @@ module front_end_model
         pair_uop[0] = presented_uop(fetch_pc, 0);
         slot_one_pc = following_pc(fetch_pc, pair_uop[0]);
         pair_next_pc = slot_one_pc;
-        if (fetchable(slot_one_pc) && !chance(settings.front_end_single_percent)) begin
+        if (fetchable(slot_one_pc) && !chance(settings.front_end_single_percent)
+            && !(checkpoint_next < checkpoint_total && accepted_count + 1 == checkpoint_position[checkpoint_next])) begin
           pair_valid = 2'b11;
           pair_pc[1] = slot_one_pc;
           pair_uop[1] = presented_uop(slot_one_pc, slot_one_pc == fetch_pc ? 1 : 0);

@@ -1,6 +1,8 @@
-// Multiply/divide unit answering out of order after a random latency. As in
-// the LSU model, requests since the last flush are the model's requests in
-// order followed by those of a path that the flush removes.
+// Multiply/divide unit answering out of order after a random latency. A
+// marked MDU operation issues from the bypass queue, so requests may leave out
+// of program order. Each request since the last flush must match one of the
+// model's requests of that stretch, oldest first, unless a flush is still to
+// come, when it may belong to a path that the flush removes.
 module mdu_model
   import bench_pkg::*;
 (
@@ -10,6 +12,7 @@ module mdu_model
   input  logic checks_armed,
   input  logic second_phase,
   input  logic final_check,
+  input  logic hold_requests,
 
   input  logic mdu_req_valid,
   output logic mdu_req_ready,
@@ -50,11 +53,13 @@ module mdu_model
   logic [31:0] expected_b [EXPECTED_LIMIT];
   logic expected_write [EXPECTED_LIMIT];
   logic [31:0] expected_result [EXPECTED_LIMIT];
+  logic expected_seen [EXPECTED_LIMIT];
   int request_total;
   int flush_requests [EXPECTED_LIMIT];
   int flush_total;
   int matched;
   int flush_index;
+  int stretch_start;
 
   operation_t operations [$];
   int serial;
@@ -80,6 +85,7 @@ module mdu_model
           expected_b[request_total] = value[66:35];
           expected_write[request_total] = value[67];
           expected_result[request_total] = value[99:68];
+          expected_seen[request_total] = 1'b0;
           request_total = request_total + 1;
         end
         RECORD_FLUSH: begin
@@ -91,6 +97,7 @@ module mdu_model
     end
     matched = 0;
     flush_index = 0;
+    stretch_start = 0;
   endtask
 
   initial begin
@@ -121,6 +128,7 @@ module mdu_model
     logic [79:0] request_payload;
     logic [31:0] result;
     int limit;
+    int found;
     int choice;
     int candidates [$];
     operation_t operation;
@@ -166,17 +174,28 @@ module mdu_model
     if (request_transfer) begin
       result = multiply_divide(mdu_req_function, mdu_req_operand_a, mdu_req_operand_b);
       limit = flush_index < flush_total ? flush_requests[flush_index] : request_total;
-      if (matched < limit) begin
-        if (mdu_req_function != expected_function[matched] || mdu_req_operand_a != expected_a[matched]
-            || mdu_req_operand_b != expected_b[matched] || mdu_req_write != expected_write[matched]) begin
-          fail(cycle, $sformatf("MDU request %0d function %0d a %h b %h write %0d, expected function %0d a %h b %h write %0d",
-                                matched, mdu_req_function, mdu_req_operand_a, mdu_req_operand_b, mdu_req_write,
-                                expected_function[matched], expected_a[matched], expected_b[matched], expected_write[matched]));
+      found = -1;
+      for (int number = stretch_start; number < limit; number++) begin
+        if (found < 0 && !expected_seen[number] && mdu_req_function == expected_function[number]
+            && mdu_req_operand_a == expected_a[number] && mdu_req_operand_b == expected_b[number]
+            && mdu_req_write == expected_write[number]) begin
+          found = number;
         end
-        if (result != expected_result[matched]) begin
-          fail(cycle, $sformatf("bench and model disagree on MDU request %0d: %h and %h", matched, result, expected_result[matched]));
+      end
+      if (found >= 0) begin
+        if (result != expected_result[found]) begin
+          fail(cycle, $sformatf("bench and model disagree on MDU request %0d: %h and %h", found, result, expected_result[found]));
         end
+        expected_seen[found] = 1'b1;
         matched = matched + 1;
+      end else if (flush_index >= flush_total) begin
+        for (int number = stretch_start; number < limit; number++) begin
+          if (found < 0 && !expected_seen[number]) found = number;
+        end
+        fail(cycle, $sformatf("MDU request function %0d a %h b %h write %0d matches no request of the model; the oldest left is %0d, function %0d a %h b %h write %0d",
+                              mdu_req_function, mdu_req_operand_a, mdu_req_operand_b, mdu_req_write, found,
+                              found >= 0 ? expected_function[found] : 3'd0, found >= 0 ? expected_a[found] : 32'h0,
+                              found >= 0 ? expected_b[found] : 32'h0, found >= 0 ? expected_write[found] : 1'b0));
       end
       operation.serial = serial;
       serial = serial + 1;
@@ -194,6 +213,7 @@ module mdu_model
       if (matched != flush_requests[flush_index]) begin
         fail(cycle, $sformatf("mdu_flush after %0d MDU requests, expected %0d", matched, flush_requests[flush_index]));
       end
+      stretch_start = flush_requests[flush_index];
       flush_index = flush_index + 1;
     end
     if (mdu_flush || core_in_reset || !checks_armed) begin
@@ -221,7 +241,8 @@ module mdu_model
       end
     end
 
-    mdu_req_ready <= chance(settings.mdu_ready_percent);
+    // The bench may hold the request ready low
+    mdu_req_ready <= chance(settings.mdu_ready_percent) && !hold_requests;
     outstanding <= operations.size();
     previous_in_reset = core_in_reset;
     previous_flush = mdu_flush;

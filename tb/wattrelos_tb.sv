@@ -182,6 +182,7 @@ module wattrelos_tb;
   logic front_end_enable;
   logic second_phase;
   logic final_check;
+  logic hold_mdu_requests;
 
   initial begin
     delay = drive_delay();
@@ -192,8 +193,10 @@ module wattrelos_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     front_end_enable = 1'b0;
+    front_end_resume = 1'b0;
     second_phase = 1'b0;
     final_check = 1'b0;
+    hold_mdu_requests = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -209,6 +212,9 @@ module wattrelos_tb;
   // Neighbours
   logic drain_empty;
   logic front_end_done;
+  int front_end_in_flight;
+  logic front_end_paused;
+  logic front_end_resume;
   int last_progress_cycle;
   int store_with_mispredict;
   int lsu_outstanding;
@@ -242,7 +248,10 @@ module wattrelos_tb;
     .fe_retire_pc(fe_retire_pc),
     .done(front_end_done),
     .last_progress_cycle(last_progress_cycle),
-    .store_with_mispredict(store_with_mispredict)
+    .store_with_mispredict(store_with_mispredict),
+    .in_flight(front_end_in_flight),
+    .paused(front_end_paused),
+    .resume(front_end_resume)
   );
 
   lsu_model lsu (
@@ -290,6 +299,7 @@ module wattrelos_tb;
     .checks_armed(checks_armed),
     .second_phase(second_phase),
     .final_check(final_check),
+    .hold_requests(hold_mdu_requests),
     .mdu_req_valid(mdu_req_valid),
     .mdu_req_ready(mdu_req_ready),
     .mdu_req_function(mdu_req_function),
@@ -306,6 +316,28 @@ module wattrelos_tb;
     .mdu_resp_write(mdu_resp_write),
     .mdu_flush(mdu_flush),
     .outstanding(mdu_outstanding)
+  );
+
+  int port3_contentions;
+  int lsu_flush_responses;
+  int mdu_flush_responses;
+
+  port3_model port3 (
+    .clk(clk),
+    .cycle(cycle),
+    .core_in_reset(core_in_reset),
+    .checks_armed(checks_armed),
+    .lsu_resp_valid(lsu_resp_valid),
+    .lsu_resp_ready(lsu_resp_ready),
+    .lsu_resp_write(lsu_resp_write),
+    .lsu_resp_fault(lsu_resp_fault),
+    .mdu_resp_valid(mdu_resp_valid),
+    .mdu_resp_ready(mdu_resp_ready),
+    .mdu_resp_write(mdu_resp_write),
+    .lsu_flush(lsu_flush),
+    .contentions(port3_contentions),
+    .lsu_dropped(lsu_flush_responses),
+    .mdu_dropped(mdu_flush_responses)
   );
 
   axi_master_model axi (
@@ -344,7 +376,14 @@ module wattrelos_tb;
   int model_memory_operations;
   int window_begin;
   int window_end;
-  int loop_iterations;
+  int checkpoint_total;
+  int checkpoint_position [CHECKPOINT_LIMIT];
+  logic checkpoint_exact [CHECKPOINT_LIMIT];
+  int checkpoint_bypass [CHECKPOINT_LIMIT];
+  int checkpoint_plain [CHECKPOINT_LIMIT];
+  int checkpoint_written [CHECKPOINT_LIMIT];
+  int checkpoint_dropped [CHECKPOINT_LIMIT];
+  int checkpoint_retired [CHECKPOINT_LIMIT];
 
   task automatic load_figures(input string name);
     logic [127:0] value;
@@ -352,7 +391,7 @@ module wattrelos_tb;
     $readmemh(case_path(name, "trace"), records);
     window_begin = 0;
     window_end = 0;
-    loop_iterations = 0;
+    checkpoint_total = 0;
     for (int i = 0; i < RECORD_LIMIT; i++) begin
       value = records[i];
       case (value[127:124])
@@ -367,7 +406,16 @@ module wattrelos_tb;
           window_begin = int'(value[31:0]);
           window_end = int'(value[63:32]);
         end
-        RECORD_LOOP: loop_iterations = int'(value[31:0]);
+        RECORD_CHECKPOINT: begin
+          checkpoint_position[checkpoint_total] = int'(value[19:0]);
+          checkpoint_exact[checkpoint_total] = value[20];
+          checkpoint_bypass[checkpoint_total] = int'(value[36:21]);
+          checkpoint_plain[checkpoint_total] = int'(value[52:37]);
+          checkpoint_written[checkpoint_total] = int'(value[68:53]);
+          checkpoint_dropped[checkpoint_total] = int'(value[84:69]);
+          checkpoint_retired[checkpoint_total] = int'(value[100:85]);
+          checkpoint_total = checkpoint_total + 1;
+        end
         default: ;
       endcase
     end
@@ -653,38 +701,75 @@ module wattrelos_tb;
              seen_retired, seen_mispredicts, seen_traps, seen_stalls, value);
   endtask
 
-  // Pointer chasing: the add of the loop must be marked by the third iteration.
-  // The program has no flush, so nothing is dispatched twice or on a wrong
-  // path, and only the loop's instructions run more than once. A slice-table
-  // entry is trained after its instruction dispatched, so the only
-  // instruction that can reach the bypass queue beyond the loads and stores
-  // is the loop's add, once per iteration after it is marked, and once
-  // marked it stays marked. The count is therefore the memory instructions
-  // plus the number of iterations whose add was marked, and at least N - 2
-  // means iterations 3 to N all had it.
-  task automatic check_slice_training(input logic steering);
+  // Slice training: at each checkpoint the front end stops, the block drains
+  // and the counters are read. The retire count and, with steering off, the
+  // bypass count are exact in every window. With steering on, the bypass and
+  // training counts are exact in every window that the model marks exact:
+  // those in which no lookup can take a training write's bank, among them
+  // the steady window of each loop.
+  task automatic check_checkpoints(input logic steering);
+    logic [47:0] retired;
     logic [47:0] bypass;
     logic [47:0] written;
     logic [47:0] dropped;
+    logic [47:0] previous_retired;
+    logic [47:0] previous_bypass;
+    logic [47:0] previous_written;
+    logic [47:0] previous_dropped;
     int address_cycle;
     int data_cycle;
-    read_counter(COUNTER_BYPASS, bypass, address_cycle, data_cycle);
-    read_counter(COUNTER_TRAINING_WRITTEN, written, address_cycle, data_cycle);
-    read_counter(COUNTER_TRAINING_DROPPED, dropped, address_cycle, data_cycle);
-    $display("slice training: %0d bypass dispatched, %0d memory instructions, %0d iterations, %0d training writes, %0d dropped",
-             bypass, model_memory_operations, loop_iterations, written, dropped);
-    if (steering) begin
-      if (bypass < 48'(model_memory_operations) + 48'(loop_iterations - 2) || bypass > 48'(model_memory_operations) + 48'(loop_iterations)) begin
-        fail(cycle, $sformatf("bypass_dispatched %0d, expected %0d to %0d: the add was not in the bypass queue from the third iteration",
-                              bypass, model_memory_operations + loop_iterations - 2, model_memory_operations + loop_iterations));
+    int waited;
+    int exact_windows;
+    previous_retired = '0;
+    previous_bypass = '0;
+    previous_written = '0;
+    previous_dropped = '0;
+    exact_windows = 0;
+    for (int number = 0; number < checkpoint_total; number++) begin
+      waited = 0;
+      while (!(front_end_paused && front_end_in_flight == 0 && lsu_outstanding == 0 && drain_empty && mdu_outstanding == 0)) begin
+        @(posedge clk);
+        waited = waited + 1;
+        if (waited > 5000) fail(cycle, $sformatf("checkpoint %0d never reached", number));
       end
-      if (written == 0) fail(cycle, "no training write");
-    end else begin
-      if (bypass != 48'(model_memory_operations)) begin
-        fail(cycle, $sformatf("bypass_dispatched %0d with steering disabled, expected %0d", bypass, model_memory_operations));
+      wait_cycles(8);
+      read_counter(COUNTER_RETIRED, retired, address_cycle, data_cycle);
+      read_counter(COUNTER_BYPASS, bypass, address_cycle, data_cycle);
+      read_counter(COUNTER_TRAINING_WRITTEN, written, address_cycle, data_cycle);
+      read_counter(COUNTER_TRAINING_DROPPED, dropped, address_cycle, data_cycle);
+      $display("checkpoint %0d after %0d instructions: %0d retired, %0d bypass dispatched, %0d training writes, %0d dropped",
+               number, checkpoint_position[number], retired - previous_retired, bypass - previous_bypass,
+               written - previous_written, dropped - previous_dropped);
+      if (retired - previous_retired != 48'(checkpoint_retired[number])) begin
+        fail(cycle, $sformatf("%0d retired before checkpoint %0d, expected %0d", retired - previous_retired, number, checkpoint_retired[number]));
       end
-      if (written != 0 || dropped != 0) fail(cycle, "training writes with training disabled");
+      if (!steering) begin
+        if (bypass - previous_bypass != 48'(checkpoint_plain[number])) begin
+          fail(cycle, $sformatf("bypass_dispatched %0d before checkpoint %0d with steering disabled, expected %0d",
+                                bypass - previous_bypass, number, checkpoint_plain[number]));
+        end
+        if (written != 0 || dropped != 0) fail(cycle, "training writes with training disabled");
+      end else if (checkpoint_exact[number]) begin
+        exact_windows = exact_windows + 1;
+        if (bypass - previous_bypass != 48'(checkpoint_bypass[number])
+            || written - previous_written != 48'(checkpoint_written[number])
+            || dropped - previous_dropped != 48'(checkpoint_dropped[number])) begin
+          fail(cycle, $sformatf("window before checkpoint %0d: %0d bypass dispatched, %0d training writes, %0d dropped, expected %0d, %0d and %0d",
+                                number, bypass - previous_bypass, written - previous_written, dropped - previous_dropped,
+                                checkpoint_bypass[number], checkpoint_written[number], checkpoint_dropped[number]));
+        end
+      end
+      previous_retired = retired;
+      previous_bypass = bypass;
+      previous_written = written;
+      previous_dropped = dropped;
+      #(delay);
+      front_end_resume = 1'b1;
+      @(posedge clk);
+      #(delay);
+      front_end_resume = 1'b0;
     end
+    if (checkpoint_total == 0 || (steering && exact_windows == 0)) fail(cycle, "no checkpoint in the slice-training case");
   endtask
 
   task automatic wait_until_idle();
@@ -709,6 +794,8 @@ module wattrelos_tb;
     @(posedge clk);
     $display("%0d core cycles; port 3 contention cycles %0d, release with flush %0d, release with drained still high %0d",
              cycle, contention_cycles, release_with_flush_cycles, stale_drained_cycles);
+    $display("port 3: %0d contentions between buffer heads; responses taken in a flush cycle: %0d LSU, %0d MDU",
+             port3_contentions, lsu_flush_responses, mdu_flush_responses);
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -722,6 +809,8 @@ module wattrelos_tb;
     logic [47:0] second;
     logic same_cycle;
     logic [11:0] unmapped [5];
+    logic [31:0] queued_data [3];
+    logic [1:0] queued_responses [3];
 
     // Counters after the program, then cleared by a write whatever the strobes
     check_counters();
@@ -767,6 +856,20 @@ module wattrelos_tb;
     axi.write_read_together(ADDRESS_CONTROL, 32'h6, data, same_cycle);
     if (!same_cycle) fail(cycle, "write and read of CONTROL were not taken in the same cycle");
     if (data != 32'h7) fail(cycle, $sformatf("CONTROL read beside a write of 6 returns %h, expected the old 7", data));
+    expect_register(ADDRESS_CONTROL, 32'h6);
+    write_register(ADDRESS_CONTROL, 32'h7, 4'hF);
+
+    // Three reads and three writes queued in the slave's buffers
+    axi.read_queue('{ADDRESS_ID, ADDRESS_CONTROL, 12'h010}, queued_data, queued_responses);
+    if (queued_data[0] != IDENTIFIER || queued_data[1] != 32'h7 || queued_data[2] != 32'h0
+        || queued_responses[0] != RESPONSE_OKAY || queued_responses[1] != RESPONSE_OKAY || queued_responses[2] != RESPONSE_SLVERR) begin
+      fail(cycle, $sformatf("queued reads returned %h, %h, %h answered %0d, %0d, %0d",
+                            queued_data[0], queued_data[1], queued_data[2], queued_responses[0], queued_responses[1], queued_responses[2]));
+    end
+    axi.write_queue('{ADDRESS_CONTROL, 12'h010, ADDRESS_CONTROL}, '{32'h5, 32'hFFFF_FFFF, 32'h6}, queued_responses);
+    if (queued_responses[0] != RESPONSE_OKAY || queued_responses[1] != RESPONSE_SLVERR || queued_responses[2] != RESPONSE_OKAY) begin
+      fail(cycle, $sformatf("queued writes answered %0d, %0d, %0d", queued_responses[0], queued_responses[1], queued_responses[2]));
+    end
     expect_register(ADDRESS_CONTROL, 32'h6);
     write_register(ADDRESS_CONTROL, 32'h7, 4'hF);
 
@@ -819,9 +922,18 @@ module wattrelos_tb;
       waited = waited + 1;
       if (waited > 5000 || front_end_done) fail(cycle, "no cycle with loads, stores and divides in flight");
     end
-    $display("core reset at cycle %0d with %0d LSU requests, %0d unreleased stores and %0d divides in flight",
-             cycle, lsu_outstanding, unreleased_stores, mdu_outstanding);
+
+    // The MDU holds its request ready low until a request waits, so that mdu_req_valid may not show in the reset
     #(delay);
+    hold_mdu_requests = 1'b1;
+    while (!(mdu_req_valid && !mdu_req_ready)) begin
+      @(posedge clk);
+      #(delay);
+      waited = waited + 1;
+      if (waited > 5000 || front_end_done) fail(cycle, "no MDU request waiting");
+    end
+    $display("core reset at cycle %0d with %0d LSU requests, %0d unreleased stores and %0d divides in flight, and an MDU request waiting",
+             cycle, lsu_outstanding, unreleased_stores, mdu_outstanding);
     rst_n = 1'b0;
     second_phase = 1'b1;
     wait_cycles(2);
@@ -838,6 +950,7 @@ module wattrelos_tb;
     @(posedge clk);
     #(delay);
     rst_n = 1'b1;
+    hold_mdu_requests = 1'b0;
     wait_cycles(3);
 
     axi_read_expect(ADDRESS_STATUS, RESPONSE_OKAY, data);
@@ -861,7 +974,8 @@ module wattrelos_tb;
     read_counter(COUNTER_CYCLES, second, address_cycle, data_cycle);
     if (first != second) fail(cycle, "cycles counted while counting was disabled");
 
-    // Reset with a read response pending
+    // Reset with a write and a read response pending
+    axi.write_request(ADDRESS_CONTROL, 32'h3, 4'hF);
     axi.read_address(ADDRESS_ID, address_cycle);
     axi_rst_n = 1'b0;
     repeat (40) @(posedge axi_clk);
@@ -907,9 +1021,9 @@ module wattrelos_tb;
         @(posedge clk);
         #(delay);
         front_end_enable = 1'b1;
+        check_checkpoints(test == "pointer_chase");
         wait_until_idle();
         check_counters();
-        check_slice_training(test == "pointer_chase");
       end
       "core_reset": begin
         run_core_reset();
@@ -947,6 +1061,7 @@ module wattrelos_tb;
       if (contention_cycles < 3) fail(cycle, $sformatf("only %0d cycles of port 3 contention", contention_cycles));
       $display("store data held %0d cycles, %0d mispredict redirects meanwhile", data_stall_cycles, redirects_while_data_stalled);
       if (redirects_while_data_stalled == 0) fail(cycle, "no mispredict redirect while store data was held");
+      if (lsu_flush_responses == 0 || mdu_flush_responses == 0) fail(cycle, "no LSU or no MDU response taken in a flush cycle");
     end
     if (test == "mispredict_trap") begin
       $display("%0d stores retired beside a mispredicted branch, %0d old-path pairs taken in the cycle before a trap",
