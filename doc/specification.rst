@@ -213,14 +213,14 @@ The slice table has 1,024 entries in 16 single-port ``fakeram7_64x28`` banks, ea
 
 A lookup hits when the word is valid and its tag matches. For example, PC 0x0000_120c reads row 8 of bank 3 and is marked when that word holds tag 0x00001 with its valid bit set.
 
-Each cycle the table serves the two lookups of the pair in D1 and up to two training writes from the pair in D2. A single-port bank does one access a cycle, and a bank is given out in this order:
+Each cycle the table serves the two lookups of the pair in D1 and up to two training writes. The writes are chosen in D2 and registered, so they reach the banks in the next cycle, together with the lookups of the pair two behind the one that trained. A single-port bank does one access a cycle, and a bank is given out in this order:
 
 1. The clearing sweep, while it runs, takes every bank.
 2. A training write whose PC equals the PC of a lookup in the same bank takes the bank, and that lookup is reported as marked.
 3. The lookup of slot 0, then the lookup of slot 1. When both lookups fall in one bank, slot 1 is steered as unmarked.
 4. Training writes, older candidate first.
 
-A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a loop of two pairs, the pair in D2 trains a PC of the pair that is just then in D1, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow.
+A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a tight loop the PC that a pair trains is often the PC that is being looked up in the same cycle, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow. With the write registered after D2, the loop of review finding 1 trains its add before the add's next lookup, and rule 2 then covers loops of other lengths, whose lookup meets the write in the same cycle.
 
 Training candidates come from the producer table, which holds, for each of ``x1`` to ``x31``, PC[31:2] of the instruction that last wrote it at dispatch and whether that instruction was marked. A load or a store gives one candidate, the producer of its base register. A marked instruction gives the producer of each source that it reads. So a pair has at most four candidates for the two write slots, and they are taken oldest first: slot 0 before slot 1, and ``rs1`` before ``rs2``. A producer that was itself marked already has a valid entry, so it is not written again. A register with no producer since the last core reset gives no candidate. A flush leaves the producer table as it is, since a wrong-path producer can at worst train an entry that is never used.
 

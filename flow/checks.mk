@@ -1,0 +1,60 @@
+# The Makefile's default goal stays as it is, wherever this file is included
+default_goal := $(.DEFAULT_GOAL)
+
+CHECKS ?= build/checks/$(notdir $(BUILD))
+SCAN_DATABASE ?= $(BUILD)/5_scan.odb
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SLVT_DATABASE ?= $(BUILD)/4_place.odb
+
+.PHONY: check-four-state check-four-state-fails check-scan check-scan-fails check-slvt check-slvt-fails
+
+# No control output unknown after reset, on the RTL and on the synthesized netlist
+check-four-state: $(BUILD)/1_synth.v
+	bash scripts/check_four_state.sh rtl $(CHECKS)/four_state
+	bash scripts/check_four_state.sh $(BUILD)/1_synth.v $(CHECKS)/four_state
+
+# The four-state check must fail on a netlist with lsu_commit[1] driven X and on a missing netlist
+check-four-state-fails: $(BUILD)/1_synth.v
+	@mkdir -p $(CHECKS)/tests
+	$(PYTHON) tests/cut_output_driver.py $(BUILD)/1_synth.v "lsu_commit[1]" $(CHECKS)/tests/cut_output.v
+	@if bash scripts/check_four_state.sh $(CHECKS)/tests/cut_output.v $(CHECKS)/tests > $(CHECKS)/tests/cut_output.check 2>&1; \
+	  then cat $(CHECKS)/tests/cut_output.check; echo "check-four-state passed a netlist with lsu_commit[1] driven X"; exit 1; fi
+	@grep "^FAIL four-state cut_output.v: 1 of .* lsu_commit " $(CHECKS)/tests/cut_output.check
+	@if bash scripts/check_four_state.sh $(CHECKS)/tests/missing.v $(CHECKS)/tests > $(CHECKS)/tests/missing_netlist.check 2>&1; \
+	  then echo "check-four-state passed a missing netlist"; exit 1; fi
+	@grep "^FAIL four-state missing.v: no netlist" $(CHECKS)/tests/missing_netlist.check
+	@echo "check-four-state fails as it should on both bad inputs"
+
+# A pattern through every chain, out of its scan_out after the chain's length
+check-scan: $(SCAN_DATABASE)
+	bash scripts/check_scan.sh $(SCAN_DATABASE) $(SCAN_CHAINS) $(CHECKS)/scan
+
+# The scan check must fail on chain 3 with one link open and on a missing chains file
+check-scan-fails: $(SCAN_DATABASE)
+	@mkdir -p $(CHECKS)/tests
+	$(OPENROAD_PYTHON) tests/break_scan_link.py $(SCAN_DATABASE) $(SCAN_CHAINS) 3 $(CHECKS)/tests/broken_link.odb
+	@if bash scripts/check_scan.sh $(CHECKS)/tests/broken_link.odb $(SCAN_CHAINS) $(CHECKS)/tests/broken_link > $(CHECKS)/tests/broken_link.check 2>&1; \
+	  then cat $(CHECKS)/tests/broken_link.check; echo "check-scan passed a chain with an open link"; exit 1; fi
+	@grep "^FAIL scan: 1 of 8 chains broken: chain 3 " $(CHECKS)/tests/broken_link.check
+	@if bash scripts/check_scan.sh $(SCAN_DATABASE) $(CHECKS)/tests/missing_chains.txt $(CHECKS)/tests/missing_chains > $(CHECKS)/tests/missing_chains.check 2>&1; \
+	  then echo "check-scan passed a missing chains file"; exit 1; fi
+	@grep "^FAIL scan: no chains file" $(CHECKS)/tests/missing_chains.check
+	@echo "check-scan fails as it should on both bad inputs"
+
+# SLVT share of the standard cells against the specification's cap
+check-slvt: $(SLVT_DATABASE)
+	bash scripts/check_slvt.sh $(SLVT_DATABASE) $(CHECKS)/slvt/slvt.log
+
+# The SLVT check must fail on a database with 30% SLVT and on a missing database
+check-slvt-fails: $(SLVT_DATABASE)
+	@mkdir -p $(CHECKS)/tests
+	$(OPENROAD_PYTHON) tests/slvt_heavy.py $(SLVT_DATABASE) $(CHECKS)/tests/slvt_heavy.odb
+	@if bash scripts/check_slvt.sh $(CHECKS)/tests/slvt_heavy.odb $(CHECKS)/tests/slvt_heavy.log > $(CHECKS)/tests/slvt_heavy.check 2>&1; \
+	  then cat $(CHECKS)/tests/slvt_heavy.check; echo "check-slvt passed a database over the cap"; exit 1; fi
+	@grep -E "^FAIL slvt: [0-9]+ of [0-9]+ standard cells SLVT" $(CHECKS)/tests/slvt_heavy.check
+	@if bash scripts/check_slvt.sh $(CHECKS)/tests/missing.odb $(CHECKS)/tests/missing_database.log > $(CHECKS)/tests/missing_database.check 2>&1; \
+	  then echo "check-slvt passed a missing database"; exit 1; fi
+	@grep "^FAIL slvt: no database" $(CHECKS)/tests/missing_database.check
+	@echo "check-slvt fails as it should on both bad inputs"
+
+.DEFAULT_GOAL := $(default_goal)
