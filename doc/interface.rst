@@ -6,7 +6,7 @@ The block has four interfaces, one on each edge of its outline: the front end on
 Conventions
 -----------
 
-Every link is valid/ready. A transfer happens at a rising edge of its clock when valid and ready are both high in the cycle before that edge. A sender keeps valid and its payload stable until the transfer. Slot 0 of a pair is always the older instruction.
+Every link is valid/ready. A transfer happens at a rising edge of its clock when valid and ready are both high in the cycle before that edge. A sender keeps valid and its payload stable until the transfer. A payload output has no defined value in a cycle in which its valid is low. Slot 0 of a pair is always the older instruction.
 
 Every output of the block leaves from a flip-flop, and no path runs combinationally from an input to an output. A ready that the block receives (``lsu_req_ready``, ``lsu_sdata_ready``, ``mdu_req_ready``, ``axi_bready``, ``axi_rready``) is used in the same cycle to hold the output register behind it. Inbound links (``fe_``, ``lsu_resp_``, ``mdu_resp_``, the AXI address and write channels) are captured in two-entry skid buffers, so the ready that the block drives comes from a register and may be high in a cycle in which the block could not otherwise take a transfer.
 
@@ -39,9 +39,9 @@ Port            Dir   Bits  Meaning
 
 Each reset pin is registered once by its own clock at entry. A domain is in reset in every cycle in which that register is asserted, which is the cycle after ``rst_n`` (or ``axi_rst_n``) is first sampled low up to and including the cycle in which it is first sampled high. No port accepts a transfer while the logic behind it is in reset, because every ready output is its register ANDed with the inverse of the reset register. In the first cycle after a domain leaves reset its ready outputs are high, so an access offered in that cycle completes.
 
-A core reset alone clears the whole back end, the event counters and the slice table's valid state (by a sweep, see below). While it is held, ``fe_ready``, ``lsu_resp_ready`` and ``mdu_resp_ready`` are low, ``lsu_req_valid``, ``lsu_sdata_valid``, ``mdu_req_valid``, ``fe_redirect_valid``, ``fe_trap_valid`` and ``lsu_commit`` are low, and ``lsu_flush`` and ``mdu_flush`` are high, so the neighbours cancel everything that they had accepted. AXI keeps working. Counters read as zero and writes to them are dropped.
+A core reset alone clears the whole back end, the event counters and the slice table's valid state (by a sweep, see below). The physical registers have no reset, so every architectural register is undefined after a core reset until an instruction writes it. While it is held, ``fe_ready``, ``lsu_resp_ready`` and ``mdu_resp_ready`` are low, ``lsu_req_valid``, ``lsu_sdata_valid``, ``mdu_req_valid``, ``fe_redirect_valid``, ``fe_trap_valid`` and ``lsu_commit`` are low, and ``lsu_flush`` and ``mdu_flush`` are high, so the neighbours cancel everything that they had accepted. ``fe_retire_valid`` is not masked, so in the first cycle of a core reset it can still report instructions that retired in the cycle before. AXI keeps working. Counters read as zero and writes to them are dropped.
 
-An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and ``axi_bvalid`` and ``axi_rvalid`` are low. A response that was pending when the AXI reset started is lost.
+An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and ``axi_bvalid`` and ``axi_rvalid`` are low in every cycle of it. A response that was pending when the AXI reset started is lost. The AXI reset also clears the counter snapshot, but not the counters.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 10 ns shift clock. Every clock gate is forced open by ``scan_en``.
 
@@ -51,36 +51,36 @@ Front end (north)
 Inbound pair
 ~~~~~~~~~~~~
 
-============== ===== ========= ================================================================
-Port           Dir   Bits      Meaning
-============== ===== ========= ================================================================
-``fe_valid``   in    [1:0]     Bit 0: slot 0 holds an instruction. Bit 1 only with bit 0
-``fe_ready``   out   1         The block takes the whole pair at the next edge
+============== ===== =========== ================================================================
+Port           Dir   Bits        Meaning
+============== ===== =========== ================================================================
+``fe_valid``   in    [1:0]       Bit 0: slot 0 holds an instruction. Bit 1 only with bit 0
+``fe_ready``   out   1           The block takes the whole pair at the next edge
 ``fe_pc``      in    [1:0][31:0] PC of each slot, a multiple of 4
 ``fe_uop``     in    [1:0][93:0] Decoded instruction of each slot, fields below
-============== ===== ========= ================================================================
+============== ===== =========== ================================================================
 
 The fields of ``fe_uop`` (``uop_t`` in ``rtl/wattrelos_pkg.sv``), from bit 0 upwards:
 
-=================== ======== ====================================================================
-Field               Bits     Meaning
-=================== ======== ====================================================================
-``unit``            [2:0]    0 ALU, 1 branch, 2 load, 3 store, 4 MDU, 5 FENCE, 6 FENCE.I, 7 system
-``function_code``   [6:3]    Per unit, see below
-``rd``              [11:7]   Destination register
-``rs1``             [16:12]  First source register
-``rs2``             [21:17]  Second source register
-``rd_valid``        [22]     The instruction writes ``rd``. Ignored when ``rd`` is 0
-``rs1_valid``       [23]     The first operand is ``rs1``, else 0 (or the PC, see ``pc_relative``)
-``rs2_valid``       [24]     The instruction reads ``rs2``
-``immediate_valid`` [25]     The second ALU operand is the immediate, not ``rs2``
-``pc_relative``     [26]     The first ALU operand is the PC (AUIPC)
-``predicted_taken`` [27]     The front end fetched ``predicted_target`` next
-``illegal``         [28]     The instruction is illegal or unsupported (CSR access, MRET)
-``fetch_fault``     [29]     The fetch of this instruction faulted
-``immediate``       [61:30]  Sign-extended immediate (shifted for LUI and AUIPC)
-``predicted_target`` [93:62] Next PC that the front end used after this instruction
-=================== ======== ====================================================================
+==================== ======== ====================================================================
+Field                Bits     Meaning
+==================== ======== ====================================================================
+``unit``             [2:0]    0 ALU, 1 branch, 2 load, 3 store, 4 MDU, 5 FENCE, 6 FENCE.I, 7 system
+``function_code``    [6:3]    Per unit, see below
+``rd``               [11:7]   Destination register
+``rs1``              [16:12]  First source register
+``rs2``              [21:17]  Second source register
+``rd_valid``         [22]     The instruction writes ``rd``. Ignored when ``rd`` is 0
+``rs1_valid``        [23]     The first operand is ``rs1``, else 0 (or the PC, see ``pc_relative``)
+``rs2_valid``        [24]     The instruction reads ``rs2``
+``immediate_valid``  [25]     The second ALU operand is the immediate, not ``rs2``
+``pc_relative``      [26]     The first ALU operand is the PC (AUIPC)
+``predicted_taken``  [27]     The front end fetched ``predicted_target`` next
+``illegal``          [28]     The instruction is illegal or unsupported (CSR access, MRET)
+``fetch_fault``      [29]     The fetch of this instruction faulted
+``immediate``        [61:30]  Sign-extended immediate (shifted for LUI and AUIPC)
+``predicted_target`` [93:62]  Next PC that the front end used after this instruction
+==================== ======== ====================================================================
 
 Function codes:
 
@@ -132,7 +132,7 @@ LSU fault on a load or a store      from    ``lsu_resp_data``
 address                             LSU
 =================================== ======= ============================
 
-``fetch_fault`` has priority over ``illegal``. The redirect, trap and retire outputs are registered. When a flush and a redirect fall in the same cycle, the flush wins: a redirect from a branch that the flush removes is never sent. A trap and a FENCE.I redirect are never sent in the same cycle.
+A taken branch or jump to a misaligned target is not treated as a mispredict. It sends no redirect, and it traps when it reaches the head. ``fetch_fault`` has priority over ``illegal``. The redirect, trap and retire outputs are registered. When a flush and a redirect fall in the same cycle, the flush wins: a redirect from a branch that the flush removes is never sent. A trap and a FENCE.I redirect are never sent in the same cycle.
 
 ``fe_retire_valid`` and ``fe_retire_pc`` report each retired instruction, including the mispredicted branch and the FENCE.I that flush after they retire. The front end may use them to train its predictor. They carry no request and have no ready.
 
@@ -210,22 +210,24 @@ AXI4-Lite (west)
 
 The slave has a 12-bit address and 32-bit data, on ``axi_clk``. The protection signals are not used and are not ports.
 
-============== ===== ======== ======================== ============== ===== ======== =====================
-Port           Dir   Bits     Meaning                  Port           Dir   Bits     Meaning
-============== ===== ======== ======================== ============== ===== ======== =====================
-``axi_awvalid`` in   1        Write address            ``axi_arvalid`` in    1        Read address
-``axi_awready`` out  1                                 ``axi_arready`` out   1
-``axi_awaddr``  in   [11:0]                            ``axi_araddr``  in    [11:0]
-``axi_wvalid``  in   1        Write data               ``axi_rvalid``  out   1        Read data
-``axi_wready``  out  1                                 ``axi_rready``  in    1
-``axi_wdata``   in   [31:0]                            ``axi_rdata``   out   [31:0]
-``axi_wstrb``   in   [3:0]                             ``axi_rresp``   out   [1:0]
-``axi_bvalid``  out  1        Write response
+=============== ==== ====== =============== =============== ==== ====== ============
+Port            Dir  Bits   Meaning         Port            Dir  Bits   Meaning
+=============== ==== ====== =============== =============== ==== ====== ============
+``axi_awvalid`` in   1      Write address   ``axi_arvalid`` in   1      Read address
+``axi_awready`` out  1                      ``axi_arready`` out  1
+``axi_awaddr``  in   [11:0]                 ``axi_araddr``  in   [11:0]
+``axi_wvalid``  in   1      Write data      ``axi_rvalid``  out  1      Read data
+``axi_wready``  out  1                      ``axi_rready``  in   1
+``axi_wdata``   in   [31:0]                 ``axi_rdata``   out  [31:0]
+``axi_wstrb``   in   [3:0]                  ``axi_rresp``   out  [1:0]
+``axi_bvalid``  out  1      Write response
 ``axi_bready``  in   1
 ``axi_bresp``   out  [1:0]
-============== ===== ======== ======================== ============== ===== ======== =====================
+=============== ==== ====== =============== =============== ==== ====== ============
 
-A write needs both its address and its data. The slave takes them in either order and answers each write once, in order. Reads are answered in order. The slave holds at most one write and one read in progress. Registers are word-wide: addresses are taken with bits [1:0] ignored, and ``axi_wstrb`` bytes that are 0 leave those bytes unchanged in the configuration register (counters ignore the strobes). Unmapped addresses read 0 and answer SLVERR (2), writes to them are dropped and answer SLVERR. Every other access answers OKAY (0).
+A write needs both its address and its data. The slave takes them in either order and answers each write once, in order. Reads are answered in order. The AW, W and AR channels each enter a two-entry buffer. A write is performed when its address and its data are both at the heads of their buffers and the B channel is free, which with an idle slave is one AXI cycle after the later of the two handshakes. A read is performed likewise when the R channel is free. So at most one performed write waits for B and one performed read for R, while each inbound buffer can still hold two more. A write and a read performed at the same AXI edge see the registers as they were before it.
+
+Registers are word-wide, and addresses are taken with bits [1:0] ignored. Every higher address bit is decoded, so no register has an alias. Any other address reads 0 and answers SLVERR (2), and a write to it is dropped and answers SLVERR. Every access to a register answers OKAY (0), and a write to a read-only register is dropped. CONTROL and COMMAND hold their bits in byte 0, so a write to either acts only when ``axi_wstrb[0]`` is set. The counters ignore the strobes.
 
 Registers
 ~~~~~~~~~
@@ -258,7 +260,13 @@ n   Event                  Counted per core cycle
 7   ``dispatch_stalls``    cycles in which the front end offered a pair and ``fe_ready`` was low
 === ====================== ========================================================================
 
-A 48-bit value is read consistently by reading the low word first and then the high word of the same counter. The read of a low word copies bits 47:32 of that counter into a single snapshot register in the same cycle in which bits 31:0 are taken, and every high-word read returns the snapshot. A read of another counter's low word in between replaces the snapshot.
+A 48-bit value is read consistently by reading the low word first and then the high word of the same counter. The read of a low word copies bits 47:32 of that counter into a single snapshot register in the same cycle in which bits 31:0 are taken, and every high-word read returns the snapshot. A read of another counter's low word in between replaces the snapshot. A core reset and an AXI reset clear the snapshot.
+
+Each event is registered once before it is counted, so a count shows its event one core cycle late. Each counter is kept as two 24-bit halves with a registered carry between them, and a read adds a carry that is still pending, so every read returns the exact count.
+
+A counter clear, by a write to a low word or by COMMAND bit 1, acts in the core cycle that starts at the AXI edge at which the write is performed. It zeroes the counter and its registered event, so the events of that core cycle and of the one before it are not counted. Counting restarts with the events of the next core cycle. For example, a clear of ``retired`` performed at the AXI edge that starts core cycle 100 drops the instructions retired in cycles 99 and 100. A read performed at that same edge still returns the old count, and one performed at the next AXI edge returns 0.
+
+A clearing sweep starts two core cycles after the AXI edge at which its COMMAND write is performed, because the request is registered on the core clock. So a STATUS read performed at the next AXI edge does not yet show the new sweep in bit 0. A core reset holds the sweep at its first row, so bit 0 also reads 1 from the second cycle of a core reset on.
 
 Latency
 -------
@@ -283,24 +291,24 @@ Meeting requests
 
 The table gives the outcome wherever two requests can meet on one address or resource.
 
-=========================================================== ==============================================================================
-Case                                                        Outcome
-=========================================================== ==============================================================================
-Two slice-table lookups in one bank                         Slot 0 reads the bank. Slot 1 is steered as unmarked
-A lookup and a training write in one bank, same PC          The write takes the bank and the lookup is reported as marked
-A lookup and a training write in one bank, different PC     The lookup takes the bank and the write is dropped and counted
-Two training writes in one bank                             The older candidate writes, the younger is dropped and counted
-The clearing sweep against lookups and training             Lookups miss and training writes are dropped, but not counted, until the sweep ends. The front-end port still accepts
-Load data against an MDU result on write port 3             The one that lost the previous contention goes first, see write port 3
-A response in a flush cycle                                 Discarded, see the LSU
-A commit-buffer read of a word written in the same cycle    Never used: commit reads its head ahead of need from words written at least a cycle before
-An AXI write and read of one register in the same cycle     The read returns the value from before the write
-An AXI access to a counter during a core reset              Reads return 0, writes are dropped, both answer OKAY
-A counter increment in the cycle an AXI write clears it     The clear wins and the event of that core cycle is not counted
-A redirect and a flush in the same cycle                    The flush wins, and the redirect is not sent (a FENCE.I redirect is part of its own flush)
-``lsu_commit`` and ``lsu_flush`` in the same cycle          The release takes effect first
-=========================================================== ==============================================================================
+=============================================================== =====================================================================================================================
+Case                                                            Outcome
+=============================================================== =====================================================================================================================
+Two slice-table lookups in one bank                             Slot 0 reads the bank. Slot 1 is steered as unmarked
+A lookup and a training write in one bank, same PC              The write takes the bank and the lookup is reported as marked
+A lookup and a training write in one bank, different PC         The lookup takes the bank and the write is dropped and counted
+Two training writes in one bank                                 The older candidate writes, the younger is dropped and counted
+The clearing sweep against lookups and training                 Lookups miss and training writes are dropped, but not counted, until the sweep ends. The front-end port still accepts
+Load data against an MDU result on write port 3                 The one that lost the previous contention goes first, see write port 3
+A response in a flush cycle                                     Discarded, see the LSU
+A commit-buffer read of a word written in the same cycle        Never used: commit reads its head ahead of need from words written at least a cycle before
+An AXI write and read of one register at the same edge          The read returns the value from before the write
+An AXI access to a counter during a core reset                  Reads return 0, writes are dropped, both answer OKAY. A COMMAND counter clear is dropped too
+A counter event in the core cycle of a clear or the one before  Not counted, since the clear also zeroes the registered event
+A redirect and a flush in the same cycle                        The flush wins, and the redirect is not sent (a FENCE.I redirect is part of its own flush)
+``lsu_commit`` and ``lsu_flush`` in the same cycle              The release takes effect first
+=============================================================== =====================================================================================================================
 
-A clearing sweep starts after a core reset ends and on a COMMAND write, and writes every row of every bank invalid in 64 core cycles. A COMMAND write during a sweep restarts it.
+A pair's training writes reach the banks two cycles after its own lookups, so they meet the lookups of the pair two behind it. A clearing sweep starts after a core reset ends and on a COMMAND write, and writes every row of every bank invalid in 64 core cycles. A COMMAND write during a sweep restarts it.
 
-A counter clear from an AXI write acts in exactly one core cycle, the first core cycle after the write's data is taken, and the count restarts from 0 in the next.
+An AXI access counts as during a core reset when the core's reset register is high in the core cycle that ends at the AXI edge at which the access is performed.

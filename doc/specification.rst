@@ -3,7 +3,7 @@ Wattrelos-ISU specification
 
 Wattrelos-ISU is the issue and integer-execute back end of an RV32IM efficiency core. The die carries 32 of these cores, and they run storage and data-movement firmware in which pointer-chasing loads dominate. The core stays in order, but we let the instructions that compute load and store addresses run ahead of a consumer that is stalled on a slow load. We find those instructions with a PC-indexed slice table and steer them into a second in-order queue, which is the load slice core of *Implementing the Load Slice Core on a RISC-V based microarchitecture* (sections 2.2.3 to 2.2.6) built on a renamed pipeline.
 
-Every port, field, encoding, register and fixed latency is given in the interface document, and the outcome wherever two requests meet is given there too. That document is the contract for the testbench and the reference model. This one explains how the block meets it, how it is laid out and why it has the sizes it has. The block is closed in the ASAP7 kit for the A stepping and brought to a faster clock by a timing ECO for the B stepping. Nothing has been synthesized, placed or measured yet, so every size, margin and cell count below is planned.
+Every port, field, encoding, register and fixed latency is given in the interface document, and the outcome wherever two requests meet is given there too. That document is the contract for the testbench and the reference model. This one explains how the block meets it, how it is laid out and why it has the sizes it has. The block is closed in the ASAP7 kit for the A stepping and brought to a faster clock by a timing ECO for the B stepping. The RTL, the testbench and the flow now exist. The bench figures below come from the sign-off bench run named under Test plan, and the synthesis figures from runs ``synth_phys48`` and ``phys_regs`` in runs/. Figures from placement on go into runs/ as those stages finish. Every size, margin and cell count here that names no run is still the plan's.
 
 Normal operation
 ----------------
@@ -30,19 +30,19 @@ Pipeline
    * - D1
      - The two PCs address their slice-table banks. The map table and the producer table are read, dependences inside the pair are resolved, and the writes that the pair in D2 is making (map table, free list, producer table and marks) are forwarded.
    * - D2
-     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes go to the banks.
+     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes are chosen and registered for the banks. The pair waits here while a queue, the commit buffer or the free list has fewer than two free entries.
    * - I
      - Up to two instructions are selected against the scoreboard, the units and the request-buffer credits. Each one broadcasts its destination, so its consumers are ready in the next cycle.
    * - R
      - The register file is read on four ports and every operand picks its bypass source.
    * - X
-     - The ALUs compute, branches resolve and the address pipe forms addresses. A mispredict sends its redirect. The done bit is set at the end of the cycle.
+     - The ALUs compute, branches resolve and the address pipe forms addresses. A mispredict sends its redirect. The done flag of an ALU operation is set at the end of the cycle.
    * - W
      - The result is written into the register file. A read in the same cycle sees it.
    * - C
      - Up to two done entries retire from the head of the commit buffer. Their old physical registers go back to the free list, and retired stores are released on ``lsu_commit``.
 
-Branches, JAL and JALR always go to the main queue, whatever their mark, so control transfers resolve in program order and only the oldest mispredict can reach the front end. An MDU operation issues from an ALU slot and leaves on the MDU port. The data half of a store also issues from an ALU slot, which passes its ``rs2`` to the store-data buffer. Loads, store addresses and both fences go through the address pipe, so the LSU sees them in program order. ECALL, EBREAK and instructions flagged illegal or with a fetch fault are not executed, and they trap when they reach the head of the commit buffer.
+Branches, JAL and JALR always go to the main queue, whatever their mark, so control transfers resolve in program order and only the oldest mispredict can reach the front end. An MDU operation issues from an ALU slot and leaves on the MDU port. The data half of a store also issues from an ALU slot, which passes its ``rs2`` to the store-data buffer. At most one MDU operation and one store-data half issue a cycle. Loads, store addresses and both fences go through the address pipe, so the LSU sees them in program order. ECALL, EBREAK and instructions flagged illegal or with a fetch fault are not executed, and they trap when they reach the head of the commit buffer.
 
 Issue, the scoreboard update and the bypass select close in one cycle, because a dependent ALU operation must issue in the cycle after its producer. This is the wakeup and select loop of *Rethinking Dynamic Instruction Scheduling and Retirement for Efficient Microarchitectures*, section 2.2.2, cut down to four candidates. That loop runs from the queue heads across the register file to the ALUs and back. It is the hardest path in the block, so ``issue_select`` and ``scoreboard`` are designed and timed first. The three bypass sources are the two ALU result registers and the result register of write port 3, which carries load data and MDU results.
 
@@ -114,14 +114,14 @@ This loop sums two streams. The load at 0x200 misses often and its consumer at 0
    0x218  addi a1, a1, 1
    0x21c  bne  a1, a3, 0x200
 
-The pairs start at 0x200, 0x208, 0x210 and 0x218, and their PCs fall in banks 0 to 7 of row 8, so no training write in this loop meets a lookup in its bank.
+The pairs start at 0x200, 0x208, 0x210 and 0x218, and their PCs fall in banks 0 to 7 of row 8. A training write reaches the banks together with the lookups of the pair two behind the one that made it. Only one write in this loop meets a lookup in its bank. In the third iteration the pair at 0x208 trains 0x218 just as the pair at 0x218 looks it up, so the write takes bank 6 and the lookup is marked (rule 2 under Slice table).
 
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
 
    * - Iteration
-     - Trained in D2
+     - Trained
      - Steered to the bypass queue
    * - 1
      - 0x20c, the producer of ``t1``, by the load at 0x210
@@ -131,12 +131,12 @@ The pairs start at 0x200, 0x208, 0x210 and 0x218, and their PCs fall in banks 0 
      - the loads and 0x20c
    * - 3
      - 0x218, the producer of ``a1``, by the marked shift at 0x208
-     - the loads, 0x20c and 0x208
+     - the loads, 0x20c, 0x208 and 0x218
    * - 4 on
      - nothing new
      - the loads, 0x20c, 0x208 and 0x218
 
-In the first three iterations the load at 0x210 still waits for something that sits in the main queue behind the add at 0x204. From the fourth iteration on, its whole slice is in the bypass queue, so it issues while the add at 0x204 still waits for the slow load, and the two loads overlap. How far the bypass queue can run ahead is then limited by the free physical registers and the commit buffer. The reference walks a similar loop in *Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 2.2.8.
+The load at 0x200 and the add at 0x20c also train the setup instructions that wrote ``a2`` and ``a0`` before the loop. In the first three iterations the load at 0x210 still waits for something that sits in the main queue behind the add at 0x204, since the shift of the third iteration reads ``a1`` from the increment of the second, which went to the main queue. From the fourth iteration on, its whole slice is in the bypass queue, so it issues while the add at 0x204 still waits for the slow load, and the two loads overlap. How far the bypass queue can run ahead is then limited by the free physical registers and the commit buffer. The reference walks a similar loop in *Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 2.2.8.
 
 Units
 -----
@@ -147,7 +147,7 @@ Units
 
    * - Unit
      - Modules
-     - Cells
+     - Planned cells
    * - Issue select and scoreboard
      - ``issue_select``, ``scoreboard``
      - 2,000
@@ -175,8 +175,8 @@ Units
    * - Commit-buffer control, completion state, retire
      - ``commit_buffer``, ``commit_bank`` (4), ``retire``
      - 3,000
-   * - LSU and MDU ports, write-port 3 arbitration
-     - ``lsu_port``, ``mdu_port``
+   * - LSU and MDU ports, skid and request buffers, write-port 3 arbitration
+     - ``lsu_port``, ``mdu_port``, ``shift_buffer``, ``result_arbiter``
      - 1,500
    * - AXI4-Lite slave, configuration registers, event counters
      - ``axi_lite_slave``, ``config_regs``, ``event_counters``
@@ -188,7 +188,7 @@ Units
      - top module ``wattrelos``
      - 45,500
 
-These are estimates from the plan. Buffering, the clock tree and scan bring the total to about 50,000 placed cells. Each physical register costs about 250 cells, so ``PHYS_REGS`` is the knob that moves the size most. We count the cells at the first synthesis and then set ``PHYS_REGS``, within the range derived below, to come nearest that total. The block is one flat level. The one-cycle issue loop runs from the queue heads through the register file to the ALUs, so any partition boundary would cut it.
+These are the plan's estimates, with which buffering, the clock tree and scan were to bring the total to about 50,000 placed cells. The ``shift_buffer`` module also holds the front-end skid buffer in ``dispatch``. The first synthesis came out well above the plan (run ``synth_phys48``), and we set ``PHYS_REGS`` from it as told under Physical registers and throughput. The block is one flat level. The one-cycle issue loop runs from the queue heads through the register file to the ALUs, so any partition boundary would cut it.
 
 Memories
 --------
@@ -220,7 +220,7 @@ Each cycle the table serves the two lookups of the pair in D1 and up to two trai
 3. The lookup of slot 0, then the lookup of slot 1. When both lookups fall in one bank, slot 1 is steered as unmarked.
 4. Training writes, older candidate first.
 
-A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a tight loop the PC that a pair trains is often the PC that is being looked up in the same cycle, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow. With the write registered after D2, the loop of review finding 1 trains its add before the add's next lookup, and rule 2 then covers loops of other lengths, whose lookup meets the write in the same cycle.
+A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a tight loop the PC that a pair trains is often the PC that is being looked up in the same cycle, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow. In the loop of review finding 1 the pair two behind the loads is their own next instance, whose lookups fall in other banks, so the add is trained before its next lookup. Rule 2 covers a write whose PC is itself looked up by that pair, as with 0x218 in the third iteration of the loop under Learning a slice.
 
 Training candidates come from the producer table, which holds, for each of ``x1`` to ``x31``, PC[31:2] of the instruction that last wrote it at dispatch and whether that instruction was marked. A load or a store gives one candidate, the producer of its base register. A marked instruction gives the producer of each source that it reads. So a pair has at most four candidates for the two write slots, and they are taken oldest first: slot 0 before slot 1, and ``rs1`` before ``rs2``. A producer that was itself marked already has a valid entry, so it is not written again. A register with no producer since the last core reset gives no candidate. A flush leaves the producer table as it is, since a wrong-path producer can at worst train an entry that is never used.
 
@@ -252,9 +252,9 @@ The commit buffer has 64 entries in four ``fakeregfile_32x46`` macros, each behi
 
 Entries are allocated in order, so a pair always takes one even and one odd entry. Dispatch writes at most one entry of each parity a cycle and commit reads one of each, so every bank sees at most one write and one read a cycle. The banks hold the fields that are fixed at dispatch: the PC, ``rd``, the new and old physical registers and the kind of instruction. Commit reads the head a cycle ahead of need and never uses a word read in the cycle in which it was written, so we don't depend on the macro's read-during-write behaviour.
 
-Everything that changes after dispatch is kept in flip-flops: the done bit, the fault bit, the cause and the mispredict flag of every entry, one register for the target of the oldest mispredict and one for the value of the oldest fault. These are written at completion by the ALUs, the address pipe and write port 3 in the same cycle, which the macros' single write port could not take.
+Everything that changes after dispatch is kept in flip-flops: the done, fault and mispredict flags of every entry, and one register for the cause and value of the oldest fault. These are written at completion by the ALUs, the address pipe and write port 3 in the same cycle, which the macros' single write port could not take. Fault and mispredict marks are registered once before they reach their flags, so those flags are set a cycle after completion. In the cycle between, retire reads the registered marks of the two head entries directly, so a mispredicted branch still retires in its W cycle. There is no register for a mispredict target, because the redirect leaves from X and commit needs no target.
 
-The kit ships no simulation model that matches the Liberty of either macro, so we write our own for the testbench.
+The kit ships no simulation model that matches the Liberty of either macro, so we keep our own in sim/macros for the testbench.
 
 Redirects, flushes and traps
 ----------------------------
@@ -272,6 +272,8 @@ Traps
 ~~~~~
 
 Faults are recorded when an instruction completes and taken when it reaches the head of the commit buffer, in program order. The trapping instruction does not retire. We flush as for a mispredict, clear the redirect-pending bit and raise ``fe_trap_valid`` for one cycle. A trap and a FENCE.I redirect never leave in the same cycle. The causes and values are listed in the interface document.
+
+A taken branch or jump to a target that is not a multiple of 4 is a fault, not a mispredict. It sends no redirect from X, and it traps with the target as its value when it reaches the head.
 
 Stores and the flush
 ~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +299,7 @@ Resets
 
 Resets are synchronous, because no ASAP7 scan flip-flop has an asynchronous reset. Each reset pin is registered once by its own clock where it enters, and a domain is in reset in every cycle in which that register is asserted. Every ready output is its own register ANDed with the inverse of that reset register, so no port accepts a transfer while the logic behind it is in reset, including the first cycle, when the ready register may still be high. In the first cycle after the reset register falls the ready outputs are high, so an access offered in that cycle completes. The exact cycles, and every output held during reset, are given in the interface document.
 
-A core reset alone clears the back end, the event counters and, by the sweep, the slice table. ``lsu_flush`` and ``mdu_flush`` stay high through it, so the neighbours drop every request that they had accepted. Otherwise a divide accepted before the reset could return afterwards and write a physical register that had since been given to another instruction, or an unreleased store could be written later. AXI keeps working during a core reset, counters read as zero and writes to them are dropped.
+A core reset alone clears the back end, the event counters and, by the sweep, the slice table. The physical registers have no reset, so every architectural register is undefined after a core reset until an instruction writes it. ``lsu_flush`` and ``mdu_flush`` stay high through it, so the neighbours drop every request that they had accepted. Otherwise a divide accepted before the reset could return afterwards and write a physical register that had since been given to another instruction, or an unreleased store could be written later. AXI keeps working during a core reset, counters read as zero and writes to them are dropped.
 
 An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and a response pending when it started is lost.
 
@@ -330,7 +332,7 @@ Every flip-flop is scanned. There are eight chains, 0 to 6 on ``clk`` and 7 on `
 Floorplan
 ---------
 
-The outline is a landscape rectangle with an aspect ratio of 1.4:1 at 48% starting utilization. It is fixed at RTL freeze from the measured area, and until then we size it from the estimate under Area and outline. Each interface has its own edge, facing its neighbour.
+The outline is a landscape rectangle with an aspect ratio of 1.4:1 at 48% starting utilization. The floorplan stage of the flow sizes it from the area of the synthesized netlist, cells and macros together, so the outline follows the RTL until the netlist freezes. Each interface has its own edge, facing its neighbour.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +390,7 @@ The keep-out is 12 by 12 um with its south-west corner at the centre of the core
    * - M8, M9
      - Straps from the top, where the block's supply pins lie.
 
-Macro and pin placement, the grid and the keep-out will be written as scripts that find their objects by query.
+The flow's floorplan, pin and grid scripts place the macros and pins, draw the grid and make the keep-out, and they find their objects by query.
 
 Sizes and margins
 -----------------
@@ -396,7 +398,9 @@ Sizes and margins
 Issue latency
 ~~~~~~~~~~~~~
 
-An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. Only an MDU operation can, while older MDU operations take the MDU port first.
+An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. A store's data half likewise waits only for room in the store-data buffer. Only an MDU operation can wait for the other head, while older MDU operations take the MDU port first.
+
+These three cycles hold while D2 can move. D2 holds a pair while a queue, the commit buffer or the free list has fewer than two free entries, so a window full of long operations delays issue as well. The ``test=latency`` run keeps at most 40 instructions in flight at the front end, so no run measures port-to-issue time with a full window.
 
 That leaves two cycles of the budget spare. We plan no stage in them now. If the wire to the far slice-table banks does not close within D1 and D2, a repeater stage can be added, and the latency table of the interface document then changes with it.
 
@@ -429,9 +433,9 @@ Physical registers and throughput
      - 5
      - 2
 
-Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, against a floor of 1.98.
+Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, and its floor and result are given under Test plan.
 
-The plan was 48, to be moved toward whichever count brings the first synthesis nearest 50,000 cells. The flow's synthesis gave 66,688 cells at 48 (run ``synth_phys48`` in runs/), so every count in range lies above 50,000 and the smallest is nearest. At 44, though, the ``test=latency`` run, which keeps divides in flight while it times loads, measured an issue latency of 19 cycles against the limit of 5, because dispatch waited for a free register. At 45 and 46 it measured 3, as at 48. We use 46, one register above the smallest count that meets the latency limit, and each register saved from 48 is about 140 cells.
+The plan was 48, to be moved toward whichever count brings the first synthesis nearest 50,000 cells. The flow's synthesis gave 66,688 cells at 48 (run ``synth_phys48`` in runs/), so every count in range lies above 50,000 and the smallest is nearest. At 44, though, the ``test=latency`` run, which keeps divides in flight while it times loads, measured an issue latency of 19 cycles, far over the limit, because D2 waited for free registers (run ``phys_regs``). At 45 and 46 it measured the pipeline's three cycles, as at 48. We use 46, one register above the smallest count that meets the latency limit, and each register saved from 48 is about 140 cells.
 
 Setup
 ~~~~~
@@ -485,7 +489,7 @@ Every output leaves a flip-flop and every inbound link enters a skid buffer, so 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The placed cells estimated under Units take about 6,800 um². The slice-table banks at 14.63 by 6.0 um and the commit-buffer banks at 6.08 by 16.8 um add about 1,800 um². Divided by the starting utilization, that gives a core of about 17,900 um², and the aspect ratio makes it about 158 by 113 um.
+The placed cells estimated under Units take about 6,800 um². The slice-table banks at 14.63 by 6.0 um and the commit-buffer banks at 6.08 by 16.8 um add about 1,800 um². Divided by the starting utilization, that gives a core of about 17,900 um², and the aspect ratio makes it about 158 by 113 um. This was the plan's outline. The synthesized netlist is larger than the estimate (run ``synth_phys48``), and the floorplan stage sizes the core from the netlist, so the outline grows with it. Its measured size is left to the layout records in runs/.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -505,37 +509,79 @@ The netlist freezes at 800 MHz for the A stepping. The B stepping starts from th
 Test plan
 ---------
 
-A Python reference model writes the expected retire trace for each case in ``tests/cases/``. The self-checking SystemVerilog testbench is being written from this document and the interface document by someone other than the RTL's author. It drives models of the front end, the LSU, the MDU and an AXI master, and it checks every retire, register write and port transfer against the model. Issue is not visible at the ports, so the bench measures issue latency from ``lsu_req_valid`` and ``fe_retire_valid`` through the fixed latencies in the interface document. Steering is not checked against a queue, but the ``bypass_dispatched``, ``training_written`` and ``training_dropped`` counters show it over AXI.
+A Python reference model in model/ runs each program of ``tests/cases/`` and writes the expected retire trace, the LSU and MDU requests, the flushes, the final memory and the counter windows. The generator that writes the cases is committed beside it. The self-checking SystemVerilog testbench drives models of the front end, the LSU, the MDU and an AXI master, and a model of write port 3. Every run checks these:
 
-Each behaviour maps to a run of the top-level testbench, named by its plusargs. The bench is being written and no run exists yet, so every run below is planned. The runs together are kept short, because the gate-level and mutation checks repeat them many times.
+* every retire (``fe_retire_valid`` and ``fe_retire_pc``) against the model's order, and every trap and redirect,
+* every LSU and MDU request with all its fields, where wrong-path requests are allowed up to each flush,
+* that a store is released only after its address has been answered and its data taken,
+* the final memory, which includes a dump of ``x1`` to ``x30``,
+* the counters read over AXI, against the events counted at the ports,
+* the port rules of the interface document in reset,
+* a watchdog that fails the run after 2,000 cycles with no retire or trap.
+
+Issue is not visible at the ports, so the bench times a load's issue from ``lsu_req_valid`` through the fixed latency in the interface document. Steering is not checked against a queue. The ``bypass_dispatched``, ``training_written`` and ``training_dropped`` counters show it over AXI instead. The runs are named by their plusargs and kept short, because the gate-level and mutation checks repeat them many times.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - Run
-     - Behaviour checked
+     - What it checks beyond the common checks
    * - ``test=workload``
-     - Sustained independent ALU code at the chosen ``PHYS_REGS``. Prints ``FIGURE sustained_ipc`` and gives the activity for power.
+     - Independent ALU code in a loop, at the chosen ``PHYS_REGS``. Prints ``FIGURE sustained_ipc`` over the steady window, and gives the activity for power.
    * - ``test=latency``
-     - Port-to-issue latency of loads and ALU operations into an empty queue with ready operands, while the main queue is busy. Prints ``FIGURE issue_latency``, checked against the issue-latency limit.
+     - Loads into an empty bypass queue beside ready ALU work and divide chains in the main queue. Prints ``FIGURE issue_latency``, the worst port-to-issue time of those loads.
    * - ``test=pointer_chase``
-     - Slice training on pointer-chasing loops, including a loop of two pairs in which the training write and the lookup meet on one PC, and the loop in this document. The marked instructions reach the bypass queue within the expected iterations, seen on the counters and on the order of ``lsu_req``. Lookups and training writes also meet in one bank.
-   * - ``test=mispredict``
-     - Back-to-back mispredicts, a younger wrong-path branch, a trap older than a mispredict in the cycle it resolves, and a store retiring together with a mispredicted branch so that ``lsu_commit`` and ``lsu_flush`` meet. ``fe_ready`` is low in every cycle with ``fe_trap_valid`` or ``fe_redirect_valid`` high, and no old-path pair is taken after a flush.
-   * - ``test=backpressure``
-     - Random back-pressure on every link and contention on write port 3, with flushes while store data waits in our buffer. No transfer is lost or doubled.
-   * - ``test=fence``
-     - LSU request order around FENCE, a store then FENCE.I with a slow drain, an ``lsu_drained`` that is still high in the cycle of a release, and a mispredicted branch younger than a waiting FENCE.I. ``fe_ready`` is low in the cycle of the FENCE.I redirect.
+     - The loop of review finding 1, the loop under Learning a slice, slices spread over all 16 banks and over several rows and pages, 32 same-PC loops (one for each bank and lookup slot) and a loop with two writes in one bank. The counters ``retired``, ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are read at 117 checkpoints, and their differences are compared exactly with the model's slice table. The 2 windows in which a lookup can take a write's bank are checked on the retire count only.
+   * - ``test=pointer_chase_unsteered``
+     - The same program with steering and training off. The bypass count is exact in every window.
+   * - ``test=mispredict_trap``
+     - Back-to-back mispredicts, traps of every cause, a trap older than a mispredict, a younger mispredict behind a FENCE.I that waits for a 40-cycle drain, and a store then FENCE.I released while ``lsu_drained`` is still 1. At least one old-path pair is taken in the cycle before a trap shows on ``fe_trap_valid``, and none may retire. A store and a mispredicted branch retire in the same cycle.
+   * - ``test=backpressure +seed=5``
+     - Random back-pressure on every link, with contention on write port 3 required. Store data is held not ready while a younger branch mispredicts, and the LSU and MDU models answer in flush cycles, which must be dropped. The port-3 model requires ``lsu_resp_ready`` and ``mdu_resp_ready`` to follow the loser-first rule in every cycle.
+   * - ``test=fence_order``
+     - A ``sw`` whose data waits on a slow load, then FENCE and ``lw``, with FENCE.I variants.
    * - ``test=dependent_pairs``
-     - Dependences inside a pair and between back-to-back pairs that write and read the same registers, and the one-cycle issue of a dependent ALU operation.
-   * - ``test=core_reset``
-     - A core reset alone in mid-traffic with loads, stores and divides in flight. No ready is high in reset, AXI keeps working, an access in the first cycle after reset completes, and the clearing sweep runs.
-   * - ``test=axi_reset``
-     - An AXI reset alone in mid-traffic while the core runs. No AXI channel is ready in reset, and an access in the first cycle after it completes.
+     - Back-to-back pairs that write and read ``a0``, inside a pair and between pairs.
+   * - ``test=core_reset +seed=8``
+     - A core reset with loads, stores and divides in flight. Every reset-cycle port rule, counters reading 0 and STATUS bit 1 set during the reset, a pair offered in the first cycle after it taken and completed, and the sweep that follows.
+   * - ``test=axi_reset +seed=9``
+     - An AXI reset of 40 AXI cycles with a response pending, while the core keeps retiring. A read in the first cycle after it completes, and CONTROL reads 7 again.
    * - ``test=axi_registers``
-     - Every register, the counter snapshot and clear, a COMMAND sweep, unmapped addresses and the AXI meeting cases.
-   * - ``test=random``
-     - Random RV32IM programs against the reference model, with random back-pressure, traps and fences.
+     - Every register, SLVERR, strobes, address bits [1:0] ignored, clear by write and by COMMAND, counting disabled, a sweep restarted, a write and a read in the same cycle, and three reads and three writes queued.
+   * - ``test=random +seed=11``
+     - 300 generated instructions of every kind, with traps of every cause and random back-pressure. The second half runs at a far page.
 
-A floorplan check, a short script planned for CI, holds the placed design to the outline, the utilization, the keep-out, the pin sides, the macro orientations, the scan chains and the routing layers. Timing, the power grid and IR drop are sign-off checks.
+The sign-off bench run, ``signoff run signoff/wattrelos.toml --only design,bench``, passes all twelve runs on the RTL of commit f9cc6e5 with ``PHYS_REGS`` at 46. ``signoff run signoff/wattrelos.toml --only coverage,mutants`` on the same bench gives the coverage and mutant figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - ``bench_sustained_ipc``
+     - 2
+     - at least 1.98
+   * - ``bench_max_issue_latency``
+     - 3 cycles
+     - at most 5 cycles
+   * - Lines and branches covered
+     - 100%
+     - 90%
+   * - Mutants caught over all modules
+     - 29 of 30
+     - 26
+   * - Mutants caught in control logic
+     - 19 of 20
+     - 14
+
+Only the latency run prints ``issue_latency``, so ``bench_issue_latency`` and ``bench_max_issue_latency`` are the same figure. The bench misses these mutants:
+
+* Keeping an MDU response that is taken in the cycle with ``mdu_flush`` high. Its only effect at the ports is on ``fe_redirect_pc`` while ``fe_redirect_valid`` is low, which the interface leaves undefined.
+* Forcing the clock-gate enable of counter 0 on. This is equivalent, since with no event the counter only adds zero.
+* Reloading the counter snapshot in every AXI cycle. It shows only past 2\ :sup:`32` events, which no short run reaches.
+
+The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Gate-level simulation has not been run.
+
+The floorplan check, ``make check-floorplan``, holds the placed design to the outline's aspect and starting utilization, the keep-out, the pin sides, the macro orientations, the routing layers and the scan connections. ``make check-floorplan-fails`` requires it to fail on a bank turned R90 and on a missing database. Timing, the power grid and IR drop are sign-off checks on the layout, and their results go into runs/ with the layout figures.
