@@ -8,6 +8,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include flow/config.mk
+include flow/checks.mk
 
 export DESIGN BUILD THREADS CLOCK_PERIOD_PS RTL_FILES PLATFORM_DIR
 export TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
@@ -70,12 +71,12 @@ check-floorplan-fails: $(BUILD)/4_place.odb tests/rotated_macro.tcl
 	@echo "check-floorplan fails as it should on both bad inputs"
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.odb
 
-ci: bench place early check-floorplan check-floorplan-fails
+ci: bench place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails
 
 # Layout picture of the placed design
 image: $(BUILD)/4_place.odb flow/image.tcl

@@ -8,16 +8,29 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
+# One tie cell for each constant input instead of Yosys's single tie net, then
+# the synthesis buffers go; electrical repair puts back those that placement
+# needs. Ties come first, as a tie may drive buffers that drive several ports.
+foreach {cell port} [list {*}$::env(SYNTH_TIE_LOW) {*}$::env(SYNTH_TIE_HIGH)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+remove_buffers
+
 # Pins follow the cells that they serve: a first placement without them, the
 # pins on their edges, then the timing-driven placement
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_block_pins
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Port buffers and electrical repair
+# Port buffers and electrical repair. The function mode holds scan_en at 0,
+# which hides its net from both commands, so it is freed for them: the net
+# reaches every flop and clock gate, and it switches in scan shift.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Setup repair at SS, with margin left for the 833 MHz ECO
@@ -48,7 +61,12 @@ set problems 0
 foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set pins {}
   foreach name [lrange $problem 1 end] {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend pins $name
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     if {[[$iterm getMTerm] getName] ne "SI" || [$iterm getNet] ne "NULL"} {
       lappend pins $name
     }

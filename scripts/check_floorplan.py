@@ -1,8 +1,4 @@
-"""Floorplan and scan targets, held against a placed database and the flow's settings.
-
-Run under OpenROAD's Python:
-    openroad -python -no_splash -exit scripts/check_floorplan.py PLACED.odb FLOORPLAN.odb
-"""
+"""Floorplan and scan targets on the placed design, run under openroad -python."""
 import pathlib
 import re
 import sys
