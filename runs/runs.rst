@@ -1,0 +1,14 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Figures are at SS for setup and FF for hold, in ps, and areas in um2 of standard cells.
+
+================ ================ ========= ====== ======== ============ ===== ========== =====================================
+Run              Stage reached    WNS       TNS    Hold WNS Overflow     DRC   Cell area  Decided
+================ ================ ========= ====== ======== ============ ===== ========== =====================================
+synth_phys48     synthesis        --        --     --       --           --    10,432     RTL array reads reworked
+phys_regs        bench            --        --     --       --           --    --         ``PHYS_REGS`` = 46
+place_phys46     placement        +52.9     0      --       --           --    10,350     placed timing met, trial netlist done
+================ ================ ========= ====== ======== ============ ===== ========== =====================================
+
+The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it.
