@@ -81,3 +81,5 @@ ci: bench place early check-floorplan check-floorplan-fails check-four-state che
 # Layout picture of the placed design
 image: $(BUILD)/4_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+include flow/backend.mk

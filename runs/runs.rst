@@ -9,6 +9,7 @@ Run              Stage reached    WNS       TNS    Hold WNS Overflow     DRC   C
 synth_phys48     synthesis        --        --     --       --           --    10,432     RTL array reads reworked
 phys_regs        bench            --        --     --       --           --    --         ``PHYS_REGS`` = 46
 place_phys46     placement        +52.9     0      --       --           --    10,350     placed timing met, trial netlist done
+backend_first    global route     +34.0     0      +9.1     not read     --    12,940     go on to detailed route
 ================ ================ ========= ====== ======== ============ ===== ========== =====================================
 
 The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it.

@@ -1,0 +1,53 @@
+# Clock tree
+CTS_BUFFER := BUFx12_ASAP7_75t_L
+CTS_WIRE_LAYER := M5
+
+# Timing repair after the tree
+HOLD_MARGIN_PS := 20
+
+# Global route: share of each layer's tracks held back
+ROUTE_ADJUSTMENT := 0.25
+MAX_SETUP_LOSS_PS := 100
+
+# Fill
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Stream out
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fake.*
+PYTHON_EXE ?= python3
+
+export CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS ROUTE_ADJUSTMENT MAX_SETUP_LOSS_PS FILL_CELLS
+
+.PHONY: scan cts route finish backend
+
+scan: $(BUILD)/5_scan.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/8_route.odb
+finish: $(BUILD)/9_final.gds
+backend: finish
+
+$(BUILD)/5_scan.odb: $(BUILD)/4_place.odb flow/scan.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+	$(call run,5_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb flow/cts.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+	$(call run,7_groute,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb
+	$(call run,8_route,env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/8_route.odb flow/finish.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+	$(call run,9_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+
+# The technology file names its LEFs from the DEF's folder, or the GDS loses
+# its vias with only a warning
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+	$(PYTHON_EXE) /opt/orfs/flow/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/9_final.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	$(call run,9_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/9_final.def -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/9_final.lyt -r /opt/orfs/flow/util/def2stream.py)

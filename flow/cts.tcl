@@ -1,0 +1,174 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/open.tcl
+
+read_db $::env(BUILD)/5_scan.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# Macros off the clock net. The tree builder would give them a macro tree of
+# their own, clocked far from their flops, so they join the register tree
+# once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Disconnected [llength $macro_pins] macro clock pins"
+
+# Trees on M5 wire, of LVT BUFx12. Dummy loads would leave buffers that
+# drive nothing.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Leaf buffers of the clk tree that no clock gate stops: buffers are
+# followed from the port, clock gates are not
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set flop_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name]} {
+        incr flop_loads
+      } elseif {[string match BUF* $master_name] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$flop_loads > 0 && $driver ne "NULL"} {
+      lappend leaves [list [$driver getInst] {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+  }
+  set nets $next
+}
+puts "Found [llength $leaves] ungated leaf buffers on clk"
+
+# Each macro gets a leaf buffer of its own, beside its clock pins and fed
+# like the nearest leaf buffer. Hung on that leaf's net, the macros slowed
+# its edges past the clock slew limit.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set macro_buffers [dict create]
+foreach pin $macro_pins {
+  lassign $pin inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  if {![dict exists $macro_buffers $inst_name]} {
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+      lassign $leaf leaf_buffer leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $leaf_buffer
+        set best_distance $distance
+      }
+    }
+    set name "clkbuf_macro_[dict size $macro_buffers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $inst_name $net
+    puts [format "%s fed like %s, %.1f um away" $inst_name [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+  $iterm connect [dict get $macro_buffers $inst_name]
+}
+
+# Timing with the built tree. The port budgets follow the mean clock
+# arrival, so the constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# The AXI tree is far shallower than the core's, and the two clocks are timed
+# as one synchronous pair, so buffers at the axi_clk pin delay its tree until
+# the mean arrivals at SS are within half a buffer of each other
+set axi_port [$block findBTerm axi_clk]
+set box [$axi_port getBBox]
+set x [ord::dbu_to_microns [expr {[$box xMax] + 1000}]]
+set y [ord::dbu_to_microns [$box yMin]]
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+set step 0.0
+set delay_buffers 0
+while {$gap > $step / 2} {
+  set name axi_clk_delay_$delay_buffers
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [[$axi_port getNet] getName] -location [list $x $y] \
+    -buffer_name $name -net_name $name
+  incr delay_buffers
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+  set step [expr {$gap - $new_gap}]
+  if {$step <= 0} {
+    error "a buffer at the axi_clk pin did not delay its tree"
+  }
+  set gap $new_gap
+}
+set balance [format "Inserted %d buffers at axi_clk. Mean arrivals: clk %.1f and axi_clk %.1f ps at SS, clk %.1f and axi_clk %.1f ps at FF" \
+  $delay_buffers [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow] [mean_clock_arrival clk fast] [mean_clock_arrival axi_clk fast]]
+puts $balance
+
+detailed_placement
+estimate_parasitics -placement
+set reports $::env(BUILD)/reports
+set channel [open $reports/6_cts_clock.rpt w]
+puts $channel $balance
+close $channel
+report_clock_skew -setup -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
+report_clock_latency -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
+report_cts -out_file $reports/6_cts_tree.rpt
+report_worst_slack -max -digits 1 > $reports/6_cts_before_repair.rpt
+report_tns -max -digits 1 >> $reports/6_cts_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/6_cts_before_repair.rpt
+report_tns -min -digits 1 >> $reports/6_cts_before_repair.rpt
+
+# Setup, then hold, at both corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD)/6_cts.odb
+write_sdc $::env(BUILD)/6_cts.sdc
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_hold.rpt
+set channel [open $reports/6_cts_summary.rpt w]
+puts $channel [format "setup WNS %.1f ps at SS" [sta::worst_slack -max -scene slow]]
+puts $channel [format "hold WNS %.1f ps at FF, %.1f ps at SS" [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+close $channel
+report_tns -max -digits 1 >> $reports/6_cts_summary.rpt
+report_tns -min -digits 1 >> $reports/6_cts_summary.rpt
+report_design_area >> $reports/6_cts_summary.rpt
+set channel [open $reports/6_cts_summary.rpt a]
+puts $channel "cells [llength [$block getInsts]], of which $hold_buffers added by hold repair"
+close $channel
+report_clock_skew -setup -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt

@@ -1,0 +1,120 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/open.tcl
+
+set reports $::env(BUILD)/reports
+set ::clock_tree_built 1
+set_thread_count $::env(THREADS)
+
+# Detailed routing restarts from the saved global route
+if {$::env(ROUTE_STEP) eq "detailed"} {
+  read_db $::env(BUILD)/7_groute.odb
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  if {![grt::have_routes]} {
+    error "$::env(BUILD)/7_groute.odb holds no global route"
+  }
+
+  # Antennas, before the router
+  set antenna_violations [check_antennas -report_file $reports/8_antenna_before.rpt]
+  if {$antenna_violations > 0} {
+    repair_antennas -jumper_only -iterations 3
+  }
+
+  detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $reports/8_antenna.rpt]
+
+  write_db $::env(BUILD)/8_route.odb
+
+  set channel [open $reports/8_route_summary.rpt w]
+  puts $channel "router violations $violations"
+  puts $channel "antenna violations $antenna_violations"
+  close $channel
+  utl::teeStringBegin
+  report_wire_length -detailed_route -summary
+  set wire_length [utl::teeStringEnd]
+  set channel [open $reports/8_route_summary.rpt a]
+  puts -nonewline $channel $wire_length
+  close $channel
+  report_design_area >> $reports/8_route_summary.rpt
+  if {$violations > 0} {
+    puts "Detailed routing left $violations violations, listed in $reports/8_route_drc.rpt"
+  }
+  exit
+}
+
+read_db $::env(BUILD)/6_cts.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+set block [ord::get_db_block]
+
+# Global route, with its usage table kept as the congestion report. On
+# overflow the database is kept for the congestion map, and the run stops.
+pin_access
+utl::teeStringBegin
+set failed [catch {global_route -congestion_report_file $reports/7_congestion_map.rpt -verbose} message]
+set congestion [utl::teeStringEnd]
+set channel [open $reports/7_congestion.rpt w]
+puts -nonewline $channel $congestion
+close $channel
+if {$failed} {
+  write_db $::env(BUILD)/7_groute_failed.odb
+  error "global route: $message"
+}
+
+# Timing on the routes, against the limit for going on
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/7_groute_before_repair.rpt
+report_tns -max -digits 1 >> $reports/7_groute_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/7_groute_before_repair.rpt
+report_tns -min -digits 1 >> $reports/7_groute_before_repair.rpt
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -$::env(MAX_SETUP_LOSS_PS)} {
+  report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/7_groute_setup.rpt
+  write_db $::env(BUILD)/7_groute_failed.odb
+  error [format "setup slack %.1f ps after global route, worse than -%s ps" $setup_slack $::env(MAX_SETUP_LOSS_PS)]
+}
+
+# Repair on the routed parasitics, then legalize and reroute what moved
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+puts "Repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/7_congestion_map.rpt -verbose
+set congestion [utl::teeStringEnd]
+set channel [open $reports/7_congestion.rpt a]
+puts $channel "\nAfter repair"
+puts -nonewline $channel $congestion
+close $channel
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD)/7_groute.odb
+write_sdc $::env(BUILD)/7_groute.sdc
+
+# Reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/7_groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/7_groute_hold.rpt
+set channel [open $reports/7_groute_summary.rpt w]
+puts $channel [format "setup WNS %.1f ps at SS" [sta::worst_slack -max -scene slow]]
+puts $channel [format "hold WNS %.1f ps at FF, %.1f ps at SS" [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+close $channel
+report_tns -max -digits 1 >> $reports/7_groute_summary.rpt
+report_tns -min -digits 1 >> $reports/7_groute_summary.rpt
+report_design_area >> $reports/7_groute_summary.rpt
+utl::teeStringBegin
+report_wire_length -global_route -summary
+set wire_length [utl::teeStringEnd]
+set channel [open $reports/7_groute_summary.rpt a]
+puts -nonewline $channel $wire_length
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_groute_electrical.rpt

@@ -1,0 +1,264 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/open.tcl
+
+read_db $::env(BUILD)/4_place.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# Flops by clock
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops [$inst getName]
+  }
+}
+set clock_of [dict create]
+foreach clock {clk axi_clk} {
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set register [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $clock_of $register]} {
+      error "$register is clocked by both clocks"
+    }
+    dict set clock_of $register $clock
+  }
+}
+foreach flop $flops {
+  if {![dict exists $clock_of $flop]} {
+    error "$flop has no clock"
+  }
+}
+
+# Reset entry registers. Each reset port reaches the D pin of its register
+# through the input buffer and an inverter.
+proc entry_registers {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found [$inst getName]
+          }
+          continue
+        }
+        set inputs 0
+        set output NULL
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal]} {
+            incr inputs
+          } elseif {[$pin isOutputSignal]} {
+            set output [$pin getNet]
+          }
+        }
+        if {$inputs == 1 && $output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $found] == 0} {
+    error "no register samples $port"
+  }
+  return $found
+}
+
+set reset_registers [concat [entry_registers rst_n] [entry_registers axi_rst_n]]
+puts "Reset entry registers: $reset_registers"
+
+# Shift order inside one group of flops. The group is cut into an even
+# number of lanes of equal count from north to south, and the chain runs
+# east along the first lane, west along the next and so on, so that it
+# starts and ends at the west edge, where the scan ports are.
+proc lane_order {names lane_height} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend points [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set points [lsort -integer -decreasing -index 2 $points]
+  set span [ord::dbu_to_microns [expr {[lindex $points 0 2] - [lindex $points end 2]}]]
+  set lanes [expr {max(2, 2 * round($span / (2.0 * $lane_height)))}]
+  set lanes [expr {min($lanes, 2 * ([llength $points] / 2))}]
+  set count [llength $points]
+  set order {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set first [expr {$lane * $count / $lanes}]
+    set last [expr {($lane + 1) * $count / $lanes - 1}]
+    set direction [expr {$lane % 2 == 0 ? "-increasing" : "-decreasing"}]
+    foreach point [lsort -integer $direction -index 1 [lrange $points $first $last]] {
+      lappend order [lindex $point 0]
+    }
+  }
+  return $order
+}
+
+# Chains 0 to 6 on clk, in bands of equal count from north to south, and
+# chain 7 on axi_clk
+set lane_height 2.7
+set core_flops {}
+set axi_flops {}
+foreach flop $flops {
+  set box [[$block findInst $flop] getBBox]
+  if {[dict get $clock_of $flop] eq "clk"} {
+    lappend core_flops [list $flop [$box yMin]]
+  } else {
+    lappend axi_flops $flop
+  }
+}
+set core_flops [lsort -integer -decreasing -index 1 $core_flops]
+set core_chains 7
+set count [llength $core_flops]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set band {}
+  foreach entry [lrange $core_flops [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]] {
+    lappend band [lindex $entry 0]
+  }
+  lappend chains [lane_order $band $lane_height]
+}
+lappend chains [lane_order $axi_flops $lane_height]
+set chain_clocks [concat [lrepeat $core_chains clk] axi_clk]
+
+# A reset entry register at either end of a chain changes places with its
+# neighbour
+set ordered {}
+foreach order $chains {
+  foreach end {0 end} inner {1 end-1} {
+    if {[lindex $order $end] in $reset_registers} {
+      set swap [lindex $order $inner]
+      lset order $inner [lindex $order $end]
+      lset order $end $swap
+    }
+  }
+  foreach end {0 end} {
+    if {[lindex $order $end] in $reset_registers} {
+      error "reset entry register [lindex $order $end] ends a chain"
+    }
+  }
+  lappend ordered $order
+}
+set chains $ordered
+
+# Stitch: scan_in to the first SI, each QN to the next SI, the last QN to
+# the buffer that drove scan_out from the tie cell
+set old_ties {}
+set chain 0
+foreach order $chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    set inst [$block findInst $flop]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${flop}_scan"]
+      $output connect $net
+    }
+  }
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_buffer NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "NULL" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a buffer"
+  }
+  set out_input [$out_buffer findITerm A]
+  set tie_net [$out_input getNet]
+  $out_input disconnect
+  $out_input connect $net
+  if {$tie_net ne "NULL" && [lsearch -exact $old_ties $tie_net] < 0} {
+    lappend old_ties $tie_net
+  }
+  incr chain
+}
+
+# Tie cells left without a load
+foreach tie_net $old_ties {
+  set loads 0
+  set tie NULL
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+    if {$tie ne "NULL"} {
+      puts "Removing [$tie getName], which tied scan_out low"
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# Port buffers and electrical repair with scan_en free, as in placement:
+# scan_en reaches every flop and clock gate, and its port had no buffer
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD)/5_scan.odb
+write_sdc $::env(BUILD)/5_scan.sdc
+
+# Chains for the scan shift simulation
+set reports $::env(BUILD)/reports
+set channel [open $reports/scan_chains.txt w]
+foreach order $chains clock $chain_clocks chain {0 1 2 3 4 5 6 7} {
+  puts $channel "chain $chain clock $clock length [llength $order]"
+  foreach flop $order {
+    puts $channel [string map {\\ {}} $flop]
+  }
+}
+close $channel
+
+# Chain summary. Every link runs from QN to SI, so each flop inverts.
+set channel [open $reports/5_scan.rpt w]
+puts $channel "SDFH flops have QN only, so every link inverts: a chain of odd length\nshifts out the complement of what went in, and one of even length the same bits."
+puts $channel ""
+puts $channel [format "%-6s %-8s %7s %-9s %10s  %s" chain clock length output wire_um "first, last"]
+foreach order $chains clock $chain_clocks chain {0 1 2 3 4 5 6 7} {
+  set length 0.0
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  foreach flop $order {
+    set box [[$block findInst $flop] getBBox]
+    set length [expr {$length + abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+    set previous $box
+  }
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set length [expr {$length + abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+  set output [expr {[llength $order] % 2 ? "inverted" : "true"}]
+  puts $channel [format "%-6d %-8s %7d %-9s %10.1f  %s, %s" $chain $clock [llength $order] $output \
+    [ord::dbu_to_microns [expr {round($length)}]] [lindex $order 0] [lindex $order end]]
+}
+puts $channel ""
+puts $channel "Reset entry registers, kept off the chain ends: $reset_registers"
+close $channel
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/5_scan_summary.rpt
+report_tns -max -digits 1 >> $reports/5_scan_summary.rpt
+report_design_area >> $reports/5_scan_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_scan_electrical.rpt
