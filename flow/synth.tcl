@@ -10,13 +10,18 @@ foreach lib $::env(SYNTH_LIBS) {
 
 # Design
 read_slang -D SYNTHESIS --threads $::env(THREADS) --ignore-assertions --top $top {*}$::env(RTL_FILES)
-setattr -unset init
 hierarchy -check -top $top
 
+# Declaration initial values are dropped: the flops have none, and reset is
+# logic in the RTL
+setattr -unset init
+
 # Generic synthesis, flat. The stock adder map is left out: its full and half
-# adders are slower at SS than the mapped carry chain.
-synth -top $top -flatten -noabc -run :fine
-synth -top $top -noabc -run fine:check
+# adders are slower at SS than the mapped carry chain. State machines keep
+# their encoding and registers stay out of memory read ports, so that every
+# flop keeps its RTL name.
+synth -top $top -flatten -nofsm -nordff -noabc -run :fine
+synth -top $top -nofsm -nordff -noabc -run fine:check
 chformal -remove
 delete t:\$print
 

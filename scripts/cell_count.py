@@ -18,8 +18,10 @@ def main():
     flops = sum(count for name, count in cells.items() if name.startswith(("DFF", "SDF")))
     gates = sum(count for name, count in cells.items() if name.startswith("ICG"))
     macros = {name: count for name, count in cells.items() if name.startswith("fake")}
+    buffers = sum(count for name, count in cells.items() if name.startswith(("BUF", "HB", "TIE")))
     lines = [
         f"cells {total}",
+        f"cells_without_buffers_and_ties {total - buffers}",
         f"flops {flops}",
         f"clock_gates {gates}",
     ]
