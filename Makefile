@@ -56,19 +56,34 @@ stages:
 	$(PYTHON) scripts/stage_report.py $(BUILD)
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/4_place.odb
-	$(CHECK_FLOORPLAN) $(BUILD)/4_place.odb $(BUILD)/2_floorplan.odb
+FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb
+check-floorplan: $(FLOORPLAN_DATABASE)
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_DATABASE) $(BUILD)/2_floorplan.odb
 
-# The same check must fail on a bank turned R90 and on a missing database
-check-floorplan-fails: $(BUILD)/4_place.odb tests/rotated_macro.tcl
+# The same check must fail on a bank turned R90, on a signal wire on M8 and on a missing database
+check-floorplan-fails: $(BUILD)/4_place.odb tests/rotated_macro.tcl tests/wire_on_layer.py
 	$(OPENROAD) tests/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
 	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/rotated_macro.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/rotated_macro.check 2>&1; \
 	  then echo "check-floorplan passed a bank turned R90"; exit 1; fi
 	@grep "^FAIL macro orientation" $(BUILD)/tests/rotated_macro.check
+	$(OPENROAD_PYTHON) tests/wire_on_layer.py $(BUILD)/4_place.odb M8 $(BUILD)/tests/wire_on_m8.odb
+	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/wire_on_m8.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/wire_on_m8.check 2>&1; \
+	  then cat $(BUILD)/tests/wire_on_m8.check; echo "check-floorplan passed a signal wire on M8"; exit 1; fi
+	@grep "^FAIL signal and clock wiring on M1-M7: .* on M8 (1 of " $(BUILD)/tests/wire_on_m8.check
 	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/missing.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/missing.check 2>&1; \
 	  then echo "check-floorplan passed a missing database"; exit 1; fi
 	@grep "^FAIL input" $(BUILD)/tests/missing.check
-	@echo "check-floorplan fails as it should on both bad inputs"
+	@echo "check-floorplan fails as it should on all three bad inputs"
+
+# On the stitched database it must fail on chain 3 with its end gate tied high instead of on scan_en
+.PHONY: check-floorplan-scan-fails
+check-floorplan-scan-fails: $(SCAN_DATABASE) tests/tie_scan_out_gate.py
+	@mkdir -p $(BUILD)/tests
+	$(OPENROAD_PYTHON) tests/tie_scan_out_gate.py $(SCAN_DATABASE) 3 $(BUILD)/tests/tied_end_gate.odb
+	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/tied_end_gate.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/tied_end_gate.check 2>&1; \
+	  then cat $(BUILD)/tests/tied_end_gate.check; echo "check-floorplan passed an end gate tied high"; exit 1; fi
+	@grep "^FAIL scan chains: chain 3 end gate scan_out_gate_3 takes B from scan_out_tie_3, driven by scan_out_tie_3 (TIEHI" $(BUILD)/tests/tied_end_gate.check
+	@echo "check-floorplan fails as it should on the tied end gate"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants

@@ -151,9 +151,13 @@ foreach order $chains {
 }
 set chains $ordered
 
-# Stitch: scan_in to the first SI, each QN to the next SI, the last QN to
-# the buffer that drove scan_out from the tie cell
+# Stitch: scan_in to the first SI, each QN to the next SI, and the last QN
+# through an AND gate with scan_en to the buffer at scan_out, which takes the
+# place of the tie cell that held the port low. The gate holds scan_out low
+# in function mode, where a chain may end on a flop that reset never sets.
 set old_ties {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
 set chain 0
 foreach order $chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -168,22 +172,36 @@ foreach order $chains {
     }
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set out_buffer NULL
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set out_buffer [$iterm getInst]
+  set drivers [$out_net getITerms]
+  if {[llength $drivers] != 1 || ![[lindex $drivers 0] isOutputSignal]} {
+    error "scan_out\[$chain\] has [llength $drivers] pins on its net, expected one driver"
+  }
+  set driver [[lindex $drivers 0] getInst]
+  set driver_master [[$driver getMaster] getName]
+  if {[string match TIE* $driver_master]} {
+    set location [$driver getLocation]
+    odb::dbInst_destroy $driver
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] "scan_out_buffer_$chain"]
+    $driver setLocation {*}$location
+    $driver setPlacementStatus PLACED
+    [$driver findITerm Y] connect $out_net
+  } elseif {[string match BUF* $driver_master]} {
+    set tie_net [[$driver findITerm A] getNet]
+    if {$tie_net ne "NULL" && [lsearch -exact $old_ties $tie_net] < 0} {
+      lappend old_ties $tie_net
     }
+    [$driver findITerm A] disconnect
+  } else {
+    error "scan_out\[$chain\] is driven by [$driver getName] ($driver_master), not a tie cell or a buffer"
   }
-  if {$out_buffer eq "NULL" || ![string match BUF* [[$out_buffer getMaster] getName]]} {
-    error "scan_out\[$chain\] is not driven by a buffer"
-  }
-  set out_input [$out_buffer findITerm A]
-  set tie_net [$out_input getNet]
-  $out_input disconnect
-  $out_input connect $net
-  if {$tie_net ne "NULL" && [lsearch -exact $old_ties $tie_net] < 0} {
-    lappend old_ties $tie_net
-  }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation {*}[$driver getLocation]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  [$driver findITerm A] connect $gated
   incr chain
 }
 
@@ -207,8 +225,8 @@ foreach tie_net $old_ties {
   }
 }
 
-# Port buffers and electrical repair with scan_en free, as in placement:
-# scan_en reaches every flop and clock gate, and its port had no buffer
+# Port buffers and electrical repair with scan_en free, as in placement,
+# since scan_en reaches every flop and clock gate
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs

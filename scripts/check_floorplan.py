@@ -1,7 +1,8 @@
-"""Floorplan and scan targets on the placed design, run under openroad -python."""
+"""Floorplan, scan and layer targets on the placed design or a later one, run under openroad -python."""
 import pathlib
 import re
 import sys
+import time
 import tomllib
 import traceback
 
@@ -23,6 +24,12 @@ PIN_EDGES = [
 MACROS = {"fakeram7_64x28": 16, "fakeregfile_32x46": 4}
 ORIENTATIONS = {"R0", "MY"}
 SCAN_CHAINS = 8
+CHAIN_CLOCKS = ["clk"] * 7 + ["axi_clk"]
+SCAN_ENABLE = "scan_en"
+END_GATE = "scan_out_gate_{}"
+BUFFERS = ("BUF", "HB")
+CLOCK_CELLS = ("BUF", "HB", "INV", "ICG")
+SUPPLY = ("POWER", "GROUND")
 LIMITS = pathlib.Path("signoff/wattrelos.limits.toml")
 SETTINGS = pathlib.Path("flow/config.mk")
 
@@ -30,7 +37,7 @@ results = []
 
 
 def check(name, passed, detail=""):
-    results.append(passed)
+    results.append(bool(passed))
     print(f"{'PASS' if passed else 'FAIL'} {name}" + (f": {detail}" if detail else ""))
 
 
@@ -99,8 +106,9 @@ def check_outline(block, start_block):
     start_utilization = start_area / core_area
     check("starting utilization", abs(start_utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"{100 * start_utilization:.2f}% of {core_area:.0f} um2")
-    placed_area = sum(cell_area(block, inst) for inst in block.getInsts())
-    print(f"NOTE placed utilization {100 * placed_area / core_area:.2f}% (cells, taps and macros)")
+    placed_area = sum(cell_area(block, inst) for inst in block.getInsts()
+                      if inst.getMaster().getType() != "CORE_SPACER")
+    print(f"NOTE placed utilization {100 * placed_area / core_area:.2f}% (cells, taps and macros, fill aside)")
 
 
 def check_keepout(block):
@@ -246,6 +254,99 @@ def check_layers(block, top_layer):
     check("signal routing layers", passed, f"{named} against M1-M{top_layer}")
 
 
+def check_supply_layers(block, top_layer, supply_layer):
+    tech = block.getDataBase().getTech()
+    nets = [net for net in block.getNets() if net.getSigType() in SUPPLY]
+    check("supply nets", bool(nets), ", ".join(net.getName() for net in nets))
+
+    straps = {}
+    for net in nets:
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    key = (net.getName(), shape.getTechLayer().getRoutingLevel())
+                    straps[key] = straps.get(key, 0) + 1
+    for level in range(top_layer + 1, supply_layer + 1):
+        layer = tech.findRoutingLayer(level).getName()
+        counts = [f"{net.getName()} {straps.get((net.getName(), level), 0)}" for net in nets]
+        missing = [net.getName() for net in nets if (net.getName(), level) not in straps]
+        check(f"supply straps on {layer}", nets and not missing, ", ".join(counts))
+
+    # Pins from the top on the top supply layer. The grid also leaves pin
+    # shapes where its straps meet the die edge, allowed on the supply layers.
+    layer = tech.findRoutingLayer(supply_layer).getName()
+    pins = {}
+    for net in nets:
+        for bterm in net.getBTerms():
+            for bpin in bterm.getBPins():
+                for shape in bpin.getBoxes():
+                    key = (net.getName(), shape.getTechLayer().getName())
+                    pins[key] = pins.get(key, 0) + 1
+    missing = [net.getName() for net in nets if (net.getName(), layer) not in pins]
+    supply_layers = {tech.findRoutingLayer(level).getName() for level in range(top_layer + 1, supply_layer + 1)}
+    wrong = [f"{name} on {other}" for name, other in pins if other not in supply_layers]
+    check(f"supply pins on {layer}", nets and not missing and not wrong,
+          ", ".join([f"{name} has none" for name in missing] + wrong) or
+          ", ".join(f"{net.getName()} {pins[(net.getName(), layer)]}" for net in nets) + " shapes")
+    lower = [f"{name} {count} on {other}" for (name, other), count in sorted(pins.items())
+             if other != layer and other in supply_layers]
+    if lower:
+        print("NOTE supply pin shapes also on the lower supply layers: " + ", ".join(lower))
+
+
+def check_wiring(block, top_layer):
+    """Every wire and via of the signal and clock nets on or below the top layer."""
+    tech = block.getDataBase().getTech()
+    layer = tech.findRoutingLayer(top_layer).getName()
+    nets = [net for net in block.getNets() if net.getSigType() not in SUPPLY]
+    routed = [net for net in nets if net.getWire() is not None]
+    special = [net for net in nets if net.getSWires()]
+    if not routed and not special:
+        print(f"NOTE no signal or clock net is routed: the check of their wiring against {layer} is skipped")
+        return
+    print(f"NOTE {len(routed)} of {len(nets)} signal and clock nets routed, {len(special)} with special wiring")
+
+    # Layers enter a wire only at the start of a path and at a via, so only
+    # those entries are read for their layer
+    starts = {odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+              odb.dbWireDecoder.VWIRE}
+    started = time.monotonic()
+    decoder = odb.dbWireDecoder()
+    above = []
+    entries = 0
+    for net in routed:
+        decoder.begin(net.getWire())
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE:
+            entries += 1
+            if opcode in starts:
+                reached = decoder.getLayer()
+            elif opcode == odb.dbWireDecoder.TECH_VIA:
+                reached = decoder.getTechVia().getTopLayer()
+            elif opcode == odb.dbWireDecoder.VIA:
+                reached = decoder.getVia().getTopLayer()
+            else:
+                reached = None
+            if reached is not None and reached.getRoutingLevel() > top_layer:
+                above.append(f"{net.getName()} on {reached.getName()}")
+                break
+            opcode = decoder.next()
+    for net in special:
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    reached = via.getTopLayer()
+                else:
+                    reached = shape.getTechLayer()
+                if reached.getRoutingLevel() > top_layer:
+                    above.append(f"{net.getName()} on {reached.getName()}")
+    print(f"NOTE read {entries} wire entries in {time.monotonic() - started:.1f} s")
+    wired = len(routed) + len(special)
+    check(f"signal and clock wiring on M1-{layer}", not above,
+          ", ".join(above[:5]) + f" ({len(above)} of {wired} wired nets)" if above else f"{wired} wired nets")
+
+
 def check_scan(block):
     flops = []
     plain = []
@@ -271,7 +372,7 @@ def check_scan(block):
 
 
 def reaches_port(net, port):
-    """True when the net is the port's, through any number of buffers."""
+    """True when the net is the port's, through any number of buffers and hold buffers."""
     seen = set()
     while net is not None and net.getName() not in seen:
         seen.add(net.getName())
@@ -282,7 +383,7 @@ def reaches_port(net, port):
             return False
         inputs = [iterm for iterm in drivers[0].getInst().getITerms()
                   if iterm.isInputSignal() and iterm.getNet() is not None]
-        if len(inputs) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        if len(inputs) != 1 or not drivers[0].getInst().getMaster().getName().startswith(BUFFERS):
             return False
         net = inputs[0].getNet()
     return False
@@ -290,7 +391,8 @@ def reaches_port(net, port):
 
 def check_chains(block, flops):
     """Each scan_in[i] reaches scan_out[i] through a chain of SI pins, through
-    buffers and inverters, and every scan flop lies in exactly one chain."""
+    buffers, hold buffers and inverters, and then through its end gate, and
+    every scan flop lies in exactly one chain."""
     owner = {}
     problems = []
     for chain in range(SCAN_CHAINS):
@@ -304,6 +406,11 @@ def check_chains(block, flops):
         while True:
             sinks, ports = follow(net)
             if end.getName() in ports:
+                problems.append(f"chain {chain} reaches {end.getName()} without its end gate")
+                break
+            gates = [iterm for iterm in sinks if iterm.getInst().getName() == END_GATE.format(chain)]
+            if gates:
+                problems.extend(end_gate(chain, gates[0], end.getName()))
                 break
             scan_inputs = [iterm for iterm in sinks if iterm.getMTerm().getName() == "SI"]
             if len(scan_inputs) != 1:
@@ -315,6 +422,9 @@ def check_chains(block, flops):
                 break
             owner[inst.getName()] = chain
             length += 1
+            clock = clock_port(inst.findITerm("CLK").getNet())
+            if clock != CHAIN_CLOCKS[chain]:
+                problems.append(f"{inst.getName()} in chain {chain} runs on {clock}")
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if outputs else None
         print(f"NOTE chain {chain}: {length} flops")
@@ -323,8 +433,49 @@ def check_chains(block, flops):
           ", ".join(problems[:3] + [f"{len(missing)} flops in no chain"] if missing else problems[:3]))
 
 
+def end_gate(chain, iterm, port):
+    """Problems of the AND gate that ends a chain: its other input must come
+    from scan_en, so that scan_out stays low in function mode."""
+    inst = iterm.getInst()
+    master = inst.getMaster().getName()
+    if not master.startswith("AND2"):
+        return [f"chain {chain} ends on {inst.getName()} ({master}), not an AND2 gate"]
+    problems = []
+    other = "B" if iterm.getMTerm().getName() == "A" else "A"
+    net = inst.findITerm(other).getNet()
+    if not reaches_port(net, SCAN_ENABLE):
+        drivers = [f"{driver.getInst().getName()} ({driver.getInst().getMaster().getName()})"
+                   for driver in (net.getITerms() if net is not None else []) if driver.isOutputSignal()]
+        source = f"{net.getName()}, driven by {', '.join(drivers) or 'nothing'}" if net is not None else "no net"
+        problems.append(f"chain {chain} end gate {inst.getName()} takes {other} from {source}, not {SCAN_ENABLE}")
+    outputs = [pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal()]
+    if not outputs or port not in follow(outputs[0])[1]:
+        problems.append(f"chain {chain} end gate {inst.getName()} does not reach {port}")
+    return problems
+
+
+def clock_port(net):
+    """The port that clocks a net, back through buffers, hold buffers, inverters and clock gates."""
+    seen = set()
+    while net is not None and net.getName() not in seen:
+        seen.add(net.getName())
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if not master.startswith(CLOCK_CELLS):
+            return None
+        source = inst.findITerm("CLK" if master.startswith("ICG") else "A")
+        net = source.getNet() if source is not None else None
+    return None
+
+
 def follow(net):
-    """Sink pins and ports of a net, seen through buffers and inverters."""
+    """Sink pins and ports of a net, seen through buffers, hold buffers and inverters."""
     sinks = []
     ports = set()
     pending = [net]
@@ -348,7 +499,7 @@ def follow(net):
 
 def main():
     if len(sys.argv) != 3:
-        raise SystemExit("usage: check_floorplan.py PLACED.odb FLOORPLAN.odb")
+        raise SystemExit("usage: check_floorplan.py DATABASE FLOORPLAN.odb")
     placed_path = pathlib.Path(sys.argv[1])
     start_path = pathlib.Path(sys.argv[2])
     for path in [placed_path, start_path, LIMITS, SETTINGS]:
@@ -357,20 +508,24 @@ def main():
             print("0 passed, 1 failed")
             sys.exit(1)
 
-    with LIMITS.open("rb") as handle:
-        limits = tomllib.load(handle)
-    top_layer = int(limits["routing"]["top_layer"].lstrip("M"))
     settings = read_settings(SETTINGS)
     _, block = load(placed_path)
     _, start_block = load(start_path)
 
     try:
+        with LIMITS.open("rb") as handle:
+            limits = tomllib.load(handle)
+        top_layer = int(limits["routing"]["top_layer"].lstrip("M"))
+        supply_layer = int(limits["routing"]["top_supply_layer"].lstrip("M"))
+
         check_settings(settings, top_layer)
         check_outline(block, start_block)
         check_keepout(block)
         check_pins(block)
         check_macros(block)
         check_layers(block, top_layer)
+        check_supply_layers(block, top_layer, supply_layer)
+        check_wiring(block, top_layer)
         check_scan(block)
     except Exception as error:
         traceback.print_exc()
