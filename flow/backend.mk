@@ -1,16 +1,23 @@
+# Scan
+PORT_BUFFER := BUFx2_ASAP7_75t_L
+SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
+
 # Clock tree
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
 
 # Timing repair after the tree
-HOLD_MARGIN_PS := 20
+HOLD_MARGIN_PS := 10
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-# Global route: share of each layer's tracks held back
-ROUTE_ADJUSTMENT := 0.25
+# Global route: share of each layer's tracks held back, more on the crowded
+# lower layers, which detailed routing finds hardest
+ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 MAX_SETUP_LOSS_PS := 100
 
-# Fill
-FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Fill, with the SLVT fillers too, since a row gap beside an SLVT cell takes
+# only a filler of its own flavour
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Stream out
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -18,9 +25,9 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-export CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS ROUTE_ADJUSTMENT MAX_SETUP_LOSS_PS FILL_CELLS
+export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS FILL_CELLS
 
-.PHONY: scan cts route finish backend
+.PHONY: scan cts route finish backend signoff own-checks
 
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
@@ -43,6 +50,9 @@ $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb
 $(BUILD)/9_final.odb: $(BUILD)/8_route.odb flow/finish.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
 	$(call run,9_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
+# Written with the final database
+$(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.spef $(BUILD)/9_final.sdc: $(BUILD)/9_final.odb ;
+
 # The technology file names its LEFs from the DEF's folder, or the GDS loses
 # its vias with only a warning
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
@@ -51,3 +61,15 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb
 	$(call run,9_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(BUILD)/9_final.def -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= \
 	  -rd out_file=$@ -rd tech_file=$(BUILD)/9_final.lyt -r /opt/orfs/flow/util/def2stream.py)
+
+# Sign-off: the project's own checks on the final database and netlist, then
+# the sign-off command over everything. The own checks run first, since the
+# command's exit status ends the recipe.
+own-checks: $(BUILD)/9_final.gds
+	$(MAKE) check-floorplan check-floorplan-scan-fails FLOORPLAN_DATABASE=$(BUILD)/9_final.odb SCAN_DATABASE=$(BUILD)/9_final.odb
+	$(MAKE) check-scan check-scan-fails SCAN_DATABASE=$(BUILD)/9_final.odb
+	$(MAKE) check-four-state FOUR_STATE_NETLIST=$(BUILD)/9_final.v
+	$(MAKE) check-slvt SLVT_DATABASE=$(BUILD)/9_final.odb
+
+signoff: own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

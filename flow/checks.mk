@@ -8,10 +8,12 @@ SLVT_DATABASE ?= $(BUILD)/4_place.odb
 
 .PHONY: check-four-state check-four-state-fails check-scan check-scan-fails check-slvt check-slvt-fails
 
-# No control output unknown after reset, on the RTL and on the synthesized netlist
-check-four-state: $(BUILD)/1_synth.v
+# No control output unknown after reset, on the RTL and on a netlist, the
+# synthesized one unless the sign-off target names the final one
+FOUR_STATE_NETLIST ?= $(BUILD)/1_synth.v
+check-four-state: $(FOUR_STATE_NETLIST)
 	bash scripts/check_four_state.sh rtl $(CHECKS)/four_state
-	bash scripts/check_four_state.sh $(BUILD)/1_synth.v $(CHECKS)/four_state
+	bash scripts/check_four_state.sh $(FOUR_STATE_NETLIST) $(CHECKS)/four_state
 
 # The four-state check must fail on a netlist with lsu_commit[1] driven X and on a missing netlist
 check-four-state-fails: $(BUILD)/1_synth.v

@@ -80,7 +80,7 @@ foreach pin $macro_pins {
     }
     set name "clkbuf_macro_[dict size $macro_buffers]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "clknet_macro_[dict size $macro_buffers]"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -144,7 +144,7 @@ report_tns -min -digits 1 >> $reports/6_cts_before_repair.rpt
 # Setup, then hold, at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+hold_repair
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
 detailed_placement

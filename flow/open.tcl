@@ -17,3 +17,12 @@ proc read_constraints {} {
     error "constraints/func.sdc: $line"
   }
 }
+
+# Hold repair with the HB delay cells, which the dont-use pattern *xp* bars
+# elsewhere. One of them holds a short path where a chain of plain buffers
+# would be needed.
+proc hold_repair {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  set_dont_use $::env(HOLD_CELLS)
+}

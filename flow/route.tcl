@@ -49,7 +49,9 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 
 # Global route, with its usage table kept as the congestion report. On
@@ -79,21 +81,34 @@ if {$setup_slack < -$::env(MAX_SETUP_LOSS_PS)} {
   error [format "setup slack %.1f ps after global route, worse than -%s ps" $setup_slack $::env(MAX_SETUP_LOSS_PS)]
 }
 
-# Repair on the routed parasitics, then legalize and reroute what moved
+# Repair on the routed parasitics, then legalize and reroute what changed.
+# In the first pass, hold read on the new routes was 31 ps worse at FF than
+# the repair's own last figure, so hold is read again after each reroute and
+# repaired in up to three rounds.
 set cells_before [llength [$block getInsts]]
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-puts "Repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-global_route -start_incremental
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $reports/7_congestion_map.rpt -verbose
-set congestion [utl::teeStringEnd]
-set channel [open $reports/7_congestion.rpt a]
-puts $channel "\nAfter repair"
-puts -nonewline $channel $congestion
-close $channel
+hold_repair
+for {set round 1} {1} {incr round} {
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $reports/7_congestion_map.rpt -verbose
+  set congestion [utl::teeStringEnd]
+  set channel [open $reports/7_congestion.rpt a]
+  puts $channel "\nAfter repair round $round"
+  puts -nonewline $channel $congestion
+  close $channel
+  estimate_parasitics -global_routing
+  set hold_slack [sta::worst_slack -min -scene fast]
+  puts [format "Repair round %d: hold WNS %.1f ps at FF, %d cells added so far" $round $hold_slack \
+    [expr {[llength [$block getInsts]] - $cells_before}]]
+  if {$hold_slack >= 0 || $round == 3} {
+    break
+  }
+  global_route -start_incremental
+  hold_repair
+}
 check_placement -verbose
 global_connect
 
