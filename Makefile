@@ -29,7 +29,18 @@ define run
 	  || { tail -n 40 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place image stages check-floorplan check-floorplan-fails bench early ci
+# A stage is redone when the content of its inputs changes, not their dates,
+# since a new checkout gives every file a new date. Each stage depends on a
+# stamp of its inputs' checksums, which is rewritten only when one differs.
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+.PHONY: all synth floorplan pdn place image stages check-floorplan check-floorplan-fails bench early ci FORCE
 
 all: place
 
@@ -38,17 +49,22 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/1_synth.v: $(RTL_FILES) design.json flow/synth.tcl flow/config.mk
+$(eval $(call stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/config.mk))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
+$(eval $(call stamp,pdn,flow/pdn.tcl flow/config.mk))
+$(eval $(call stamp,place,flow/place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 	$(PYTHON) scripts/cell_count.py $(BUILD)/reports/synth_stat.json $(BUILD)/reports/synth_cells.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/config.mk
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(STAMPS)/place
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON) scripts/stage_report.py $(BUILD)
 
@@ -98,3 +114,4 @@ image: $(BUILD)/4_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 include flow/backend.mk
+include flow/views.mk

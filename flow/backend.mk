@@ -27,27 +27,39 @@ PYTHON_EXE ?= python3
 
 export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS FILL_CELLS
 
-.PHONY: scan cts route finish backend signoff own-checks
+.PHONY: scan cts route eco finish backend signoff own-checks
 
 scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/9_final.gds
 backend: finish
 
-$(BUILD)/5_scan.odb: $(BUILD)/4_place.odb flow/scan.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+BACKEND_INPUTS := flow/open.tcl flow/backend.mk $(SDC_FILES)
+$(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_INPUTS)))
+$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_INPUTS)))
+$(eval $(call stamp,route,flow/route.tcl $(BACKEND_INPUTS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_INPUTS)))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_INPUTS)))
+
+$(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan
 	$(call run,5_scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb flow/cts.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+$(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(STAMPS)/cts
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/route
 	$(call run,7_groute,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(STAMPS)/route
 	$(call run,8_route,env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/9_final.odb: $(BUILD)/8_route.odb flow/finish.tcl flow/open.tcl flow/backend.mk $(SDC_FILES)
+# Last timing repair on the extracted routes
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(STAMPS)/eco
+	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish
 	$(call run,9_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
 # Written with the final database
@@ -70,6 +82,7 @@ own-checks: $(BUILD)/9_final.gds
 	$(MAKE) check-scan check-scan-fails SCAN_DATABASE=$(BUILD)/9_final.odb
 	$(MAKE) check-four-state FOUR_STATE_NETLIST=$(BUILD)/9_final.v
 	$(MAKE) check-slvt SLVT_DATABASE=$(BUILD)/9_final.odb
+	$(MAKE) check-views check-views-fails
 
 signoff: own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

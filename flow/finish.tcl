@@ -2,7 +2,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
 
 set ::clock_tree_built 1
-read_db $::env(BUILD)/8_route.odb
+read_db $::env(BUILD)/8_eco.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

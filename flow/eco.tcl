@@ -1,0 +1,95 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source flow/open.tcl
+
+set ::clock_tree_built 1
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD)/8_route.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+
+# Timing on the extracted routes, one parasitics file read for each corner
+proc read_routed_parasitics {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD)/$name.spef
+  read_spef -corner slow $::env(BUILD)/$name.spef
+  read_spef -corner fast $::env(BUILD)/$name.spef
+}
+
+proc slack_line {label} {
+  return [format "%s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $label \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+}
+
+read_routed_parasitics 8_eco_before
+set before [slack_line "routed"]
+puts $before
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_hold_before.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_setup_before.rpt
+
+# Cells as routed: each one's master and place, to find what repair touches
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted parasitics. Every cell in place is locked while
+# the new cells are legalized, so that only those move.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+hold_repair
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  lappend touched $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO touched [llength $touched] cells"
+
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+write_db $::env(BUILD)/8_eco.odb
+
+# Timing after the ECO
+read_routed_parasitics 8_eco_after
+set after [slack_line "after ECO"]
+puts $after
+set channel [open $reports/8_eco_summary.rpt w]
+puts $channel $before
+puts $channel $after
+puts $channel "cells touched [llength $touched] of [llength [dict keys $placed]] before the ECO"
+puts $channel "router violations $violations"
+close $channel
+report_tns -max -digits 1 >> $reports/8_eco_summary.rpt
+report_tns -min -digits 1 >> $reports/8_eco_summary.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_setup.rpt
