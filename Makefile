@@ -31,12 +31,13 @@ endef
 
 # A stage is redone when the content of its inputs changes, not their dates,
 # since a new checkout gives every file a new date. Each stage depends on a
-# stamp of its inputs' checksums, which is rewritten only when one differs.
+# stamp of its files' checksums and its settings' values, which is rewritten
+# only when one of them differs.
 STAMPS := $(BUILD)/stamps
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(foreach setting,$(3),echo '$(setting) = $($(setting))';) } > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 

@@ -10,6 +10,10 @@ CTS_WIRE_LAYER := M5
 HOLD_MARGIN_PS := 10
 HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# ECO on the extracted routes. Setup is repaired to a small margin only,
+# since a larger one would touch many cells that already pass.
+ECO_SETUP_MARGIN_PS := 10
+
 # Global route: share of each layer's tracks held back, more on the crowded
 # lower layers, which detailed routing finds hardest
 ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
@@ -25,7 +29,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS FILL_CELLS
+export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS FILL_CELLS
 
 .PHONY: scan cts route eco finish backend signoff own-checks
 
@@ -36,12 +40,14 @@ eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/9_final.gds
 backend: finish
 
-BACKEND_INPUTS := flow/open.tcl flow/backend.mk $(SDC_FILES)
-$(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_INPUTS)))
-$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_INPUTS)))
-$(eval $(call stamp,route,flow/route.tcl $(BACKEND_INPUTS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_INPUTS)))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_INPUTS)))
+BACKEND_FILES := flow/open.tcl flow/config.mk $(SDC_FILES)
+BACKEND_SETTINGS := DONT_USE SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
+$(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GATE $(BACKEND_SETTINGS)))
+$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER $(BACKEND_SETTINGS)))
+$(eval $(call stamp,route,flow/route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL))
+$(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan
 	$(call run,5_scan,$(OPENROAD) flow/scan.tcl)
@@ -67,7 +73,7 @@ $(BUILD)/9_final.v $(BUILD)/9_final.def $(BUILD)/9_final.spef $(BUILD)/9_final.s
 
 # The technology file names its LEFs from the DEF's folder, or the GDS loses
 # its vias with only a warning
-$(BUILD)/9_final.gds: $(BUILD)/9_final.odb
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb $(STAMPS)/gds
 	$(PYTHON_EXE) /opt/orfs/flow/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/9_final.lyt --reference-dir $(BUILD) --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 	$(call run,9_gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \

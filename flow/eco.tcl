@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
 # Timing on the extracted routes, one parasitics file read for each corner
+define_process_corner -ext_model_index 0 X
 proc read_routed_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(BUILD)/$name.spef
   read_spef -corner slow $::env(BUILD)/$name.spef
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics. Every cell in place is locked while
 # the new cells are legalized, so that only those move.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 hold_repair
 set locked {}
 foreach inst [$block getInsts] {
