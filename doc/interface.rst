@@ -34,7 +34,7 @@ Port            Dir   Bits  Meaning
 ``axi_rst_n``   in    1     AXI reset, active low, synchronous to ``axi_clk``
 ``scan_en``     in    1     Scan shift enable, 0 in function
 ``scan_in``     in    8     Scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``axi_clk``
-``scan_out``    out   8     Scan chain outputs, tied low until the chains are stitched
+``scan_out``    out   8     Scan chain outputs, each ANDed with ``scan_en``, so 0 in function
 =============== ===== ===== ==========================================================
 
 Each reset pin is registered once by its own clock at entry. A domain is in reset in every cycle in which that register is asserted, which is the cycle after ``rst_n`` (or ``axi_rst_n``) is first sampled low up to and including the cycle in which it is first sampled high. No port accepts a transfer while the logic behind it is in reset, because every ready output is its register ANDed with the inverse of the reset register. In the first cycle after a domain leaves reset its ready outputs are high, so an access offered in that cycle completes.
@@ -43,7 +43,7 @@ A core reset alone clears the whole back end, the event counters and the slice t
 
 An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and ``axi_bvalid`` and ``axi_rvalid`` are low in every cycle of it. A response that was pending when the AXI reset started is lost. The AXI reset also clears the counter snapshot, but not the counters.
 
-In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 10 ns shift clock. Every clock gate is forced open by ``scan_en``.
+In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 10 ns shift clock. Every clock gate is forced open by ``scan_en``. The chains are stitched by location after placement, so their order is in ``reports/scan_chains.txt`` of the build and not in the RTL. Every link runs from QN to SI and inverts, so a chain of odd length shifts out the complement of what went in.
 
 Front end (north)
 -----------------

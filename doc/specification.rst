@@ -582,6 +582,6 @@ Only the latency run prints ``issue_latency``, so ``bench_issue_latency`` and ``
 * Forcing the clock-gate enable of counter 0 on. This is equivalent, since with no event the counter only adds zero.
 * Reloading the counter snapshot in every AXI cycle. It shows only past 2\ :sup:`32` events, which no short run reaches.
 
-The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Gate-level simulation has not been run.
+The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Sign-off's gate-level simulation ran every bench run on the synthesized netlist and on the netlist of the clock-tree database, from three random starts and from all ones, and all 24 passed (run ``backend_full``). It has not yet run on the routed netlist.
 
-The floorplan check, ``make check-floorplan``, holds the placed design to the outline's aspect and starting utilization, the keep-out, the pin sides, the macro orientations, the routing layers and the scan connections. ``make check-floorplan-fails`` requires it to fail on a bank turned R90 and on a missing database. Timing, the power grid and IR drop are sign-off checks on the layout, and their results go into runs/ with the layout figures.
+The floorplan check, ``make check-floorplan``, holds the placed design, or any later one, to the outline's aspect and starting utilization, the keep-out, the pin sides, the macro orientations, the scan chains and their clocks, the signal wiring on M1 to M7 and the supply straps and pins on M8 and M9. ``make check-floorplan-fails`` requires it to fail on a bank turned R90, on a signal wire moved to M8 and on a missing database, and ``make check-floorplan-scan-fails`` on a chain whose end gate is tied high instead of to ``scan_en``. The scan shift simulation, ``make check-scan``, shifts a pattern through every chain of a stitched database. Timing, the power grid and IR drop are sign-off checks on the layout, and their results go into runs/ with the layout figures.
