@@ -44,7 +44,8 @@ BACKEND_FILES := flow/open.tcl flow/config.mk $(SDC_FILES)
 BACKEND_SETTINGS := DONT_USE SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
 $(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GATE $(BACKEND_SETTINGS)))
 $(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER $(BACKEND_SETTINGS)))
-$(eval $(call stamp,route,flow/route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS $(BACKEND_SETTINGS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
@@ -55,11 +56,11 @@ $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan
 $(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(STAMPS)/cts
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/route
-	$(call run,7_groute,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/global_route
+	$(call run,7_groute,$(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(STAMPS)/route
-	$(call run,8_route,env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(STAMPS)/detail_route
+	$(call run,8_route,$(OPENROAD) flow/detail_route.tcl)
 
 # Last timing repair on the extracted routes
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(STAMPS)/eco

@@ -19,7 +19,7 @@ Global route
 
 With more of M2 to M4 held back (0.55, 0.45 and 0.3 of their tracks) the global router ended with no overflow on any layer, at 35.2% of the tracks in use. Setup fell from +42.1 ps after the tree to +0.5 ps on the routed parasitics, and repair brought it back to +24.9 ps.
 
-Hold repair after global route had to be repeated. In the first pass, and in the first round here, the repair reported +10.0 ps at FF, and the same database read -21.2 ps once it had been legalized and its changed nets rerouted, on a scan link between two register-file rows whose clocks differ by 58 ps. ``flow/route.tcl`` now reads hold again after each reroute. The second round added 250 buffers and ended at +10.0 ps. From ``logs/7_groute.log``::
+Hold repair after global route had to be repeated. In the first pass, and in the first round here, the repair reported +10.0 ps at FF, and the same database read -21.2 ps once it had been legalized and its changed nets rerouted, on a scan link between two register-file rows whose clocks differ by 58 ps. ``flow/global_route.tcl`` now reads hold again after each reroute. The second round added 250 buffers and ended at +10.0 ps. From ``logs/7_groute.log``::
 
     Repair round 1: hold WNS -21.2 ps at FF, 428 cells added so far
     Repair round 2: hold WNS 10.0 ps at FF, 678 cells added so far

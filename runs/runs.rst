@@ -10,6 +10,7 @@ synth_phys48     synthesis        --        --     --       --           --    1
 phys_regs        bench            --        --     --       --           --    --         ``PHYS_REGS`` = 46
 place_phys46     placement        +52.9     0      --       --           --    10,350     placed timing met, trial netlist done
 backend_first    global route     +34.0     0      +9.1     not read     --    12,940     go on to detailed route
+backend_full     detailed route   +24.9     0      +10.0    0            --    12,425     hold rounds; detailed route too slow
 ================ ================ ========= ====== ======== ============ ===== ========== =====================================
 
-The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it.
+The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded.

@@ -5,45 +5,6 @@ set reports $::env(BUILD)/reports
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 
-# Detailed routing restarts from the saved global route
-if {$::env(ROUTE_STEP) eq "detailed"} {
-  read_db $::env(BUILD)/7_groute.odb
-  read_constraints
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-  if {![grt::have_routes]} {
-    error "$::env(BUILD)/7_groute.odb holds no global route"
-  }
-
-  # Antennas, before the router
-  set antenna_violations [check_antennas -report_file $reports/8_antenna_before.rpt]
-  if {$antenna_violations > 0} {
-    repair_antennas -jumper_only -iterations 3
-  }
-
-  detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antenna_violations [check_antennas -report_file $reports/8_antenna.rpt]
-
-  write_db $::env(BUILD)/8_route.odb
-
-  set channel [open $reports/8_route_summary.rpt w]
-  puts $channel "router violations $violations"
-  puts $channel "antenna violations $antenna_violations"
-  close $channel
-  utl::teeStringBegin
-  report_wire_length -detailed_route -summary
-  set wire_length [utl::teeStringEnd]
-  set channel [open $reports/8_route_summary.rpt a]
-  puts -nonewline $channel $wire_length
-  close $channel
-  report_design_area >> $reports/8_route_summary.rpt
-  if {$violations > 0} {
-    puts "Detailed routing left $violations violations, listed in $reports/8_route_drc.rpt"
-  }
-  exit
-}
-
 read_db $::env(BUILD)/6_cts.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
