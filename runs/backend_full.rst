@@ -28,3 +28,54 @@ Logic checks of sign-off
 ------------------------
 
 Before routing, we ran the logic group of sign-off on the earlier databases, with a copy of the configuration whose ``files.odb`` named them, kept in the build folder. On the placed database, ``rtl`` proved the netlist equal to the RTL (6 of 6 items, 470 s). On the clock-tree database, ``structure`` (7 of 7, with the eight constant outputs and 36 unread inputs now listed under ``[[allow]]``), ``crossings`` (2 of 2, with ``axi_clk`` and ``clk`` declared related), ``equiv`` (6 of 6) and ``gatesim`` (24 of 24, every bench run on both netlists from three random starts and from all ones) passed. The first try on the placed database had failed ``crossings`` with 7,661 unlisted crossings between the two clocks, which the constraints time as one synchronous pair, and ``structure`` on the listed ports and on the open scan inputs of the unstitched flops.
+
+Detailed routing
+----------------
+
+Detailed routing is the problem of this run. Its first pass took 64 minutes on eight threads (8 hours of processor time, 26 GB at its peak) and left 29,780 markers, most of them on M2, where the pins of the dense flip-flop arrays are reached. From ``logs/8_route.log``::
+
+    [INFO DRT-0199]   Number of violations = 29780.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    359      0    480      0     96      0     38      0
+    EOL                  0   1347      0    162      0    315      0     74      0     21      0      6
+    Metal Spacing      129    498      0   1270      0    646      0    342      0    134      0     20
+    Recheck             24   4402      0   2968      0   1042      0    274      0     83      0     18
+    Short                0   1390     38    376     31    533     64    418     12    184      0     20
+    eolKeepOut           0   9405      0    620      0   1473      0    369      0     78      0     21
+
+The second pass took 101 minutes and left 5,323 markers, 2,742 of them on M2. The first back-end pass had shown 19,249 markers at 60% of its first pass, so the new global-route adjustments did not change the picture much. The sign-off tool's notes on closing (section asap7, at 20,000 cells and more) give about 50 minutes of detailed routing on eight cores for a flat block of 59,000 cells. This one had taken over two and a half hours when the record was written, with the third pass running.
+
+The markers of each pass were not written (the script wrote them every tenth pass), so we do not know yet where on the die they lie. ``flow/detail_route.tcl`` now writes them after every pass.
+
+What was not reached
+--------------------
+
+The run did not reach the end of detailed routing, the ECO stage (``flow/eco.tcl``, which has not yet run on any database), fill, the GDS or the views, and no whole sign-off run exists. The layout, decks, power, IR and final timing groups of sign-off have no result, and so ``signoff/pending`` has no rows with figures yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``backend_first``
+     - ``backend_full``
+   * - Cells added by hold repair after the tree
+     - 13,745
+     - 5,080
+   * - Cells after global route, taps included
+     - 83,111
+     - 74,256
+   * - Setup WNS at SS, global route
+     - +34.0 ps
+     - +24.9 ps
+   * - Hold WNS at FF, global route
+     - +9.1 ps
+     - +10.0 ps
+   * - Global-route overflow
+     - not read
+     - 0
+   * - Utilization at global route
+     - 54%
+     - 52%
+   * - Markers, first detailed pass
+     - 19,249 at 60%
+     - 29,780
