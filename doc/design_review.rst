@@ -5,7 +5,7 @@ The plan was reviewed before any design work, against the requirements and the p
 
 A second reading of the plan and the requirements, made while the interface and the specification were written, found five more cases. They are in the second table. All five change the design, and each is held as a fix to the plan. The fixes now stand in the specification and the interface document.
 
-Every case here was found by reasoning over the plan. The last column of both tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run (``signoff run signoff/wattrelos.toml --only design,bench``) passes all twelve runs on the RTL of commit f9cc6e5 with ``PHYS_REGS`` at 46, and its coverage and mutant figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check. Neither has a result on a finished layout yet, because placement and the later stages are still running.
+Every case here was found by reasoning over the plan. The last column of both tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run (``signoff run signoff/wattrelos.toml --only design,bench``) passes all twelve runs on the RTL of commit f9cc6e5 with ``PHYS_REGS`` at 46, and its coverage and mutant figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check. The floorplan check passes on the global-route database (run ``backend_full``), and the power-grid check has no result yet, because the layout has not been finished.
 
 Findings of the review
 ----------------------
@@ -68,7 +68,7 @@ Findings of the review
      - The ring cannot face every slice-table bank's pins to the centre. ``fakeram7_64x28`` has every pin on its west edge on M4, and R90 would turn its M4 supply stripes parallel to the M5 straps.
      - medium
      - Only R0 and MY are used. The side banks face the centre, and the north and south banks face the vertical centre line.
-     - ``make check-floorplan`` (macro orientation), which ``make check-floorplan-fails`` requires to fail on a bank turned R90, and the sign-off power-grid check. No result on a finished layout yet.
+     - ``make check-floorplan`` (macro orientation), which ``make check-floorplan-fails`` requires to fail on a bank turned R90, and the sign-off power-grid check. The floorplan check passes on the global-route database of run ``backend_full``; the grid check has no result on a finished layout yet.
    * - 11
      - A ready output stays high in the first cycle of a reset, so a transfer is accepted and lost.
      - high
