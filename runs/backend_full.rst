@@ -43,7 +43,7 @@ Detailed routing is the problem of this run. Its first pass took 64 minutes on e
     Short                0   1390     38    376     31    533     64    418     12    184      0     20
     eolKeepOut           0   9405      0    620      0   1473      0    369      0     78      0     21
 
-The second pass took 101 minutes and left 5,323 markers, 2,742 of them on M2. The first back-end pass had shown 19,249 markers at 60% of its first pass, so the new global-route adjustments did not change the picture much. The sign-off tool's notes on closing (section asap7, at 20,000 cells and more) give about 50 minutes of detailed routing on eight cores for a flat block of 59,000 cells. This one had taken over two and a half hours when the record was written, with the third pass running.
+The second pass took 101 minutes and left 5,323 markers, 2,742 of them on M2. The first back-end pass had shown 19,249 markers at 60% of its first pass, so the new global-route adjustments did not change the picture much. The sign-off tool's notes on closing (section asap7, at 20,000 cells and more) give about 50 minutes of detailed routing on eight cores for a flat block of 59,000 cells. This one had run for three hours and 40 minutes when the record was written, and its third pass was at 60% with 4,714 markers after 44 minutes.
 
 The markers of each pass were not written (the script wrote them every tenth pass), so we do not know yet where on the die they lie. ``flow/detail_route.tcl`` now writes them after every pass.
 
