@@ -46,6 +46,7 @@ $(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GAT
 $(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER $(BACKEND_SETTINGS)))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stamp,extract,flow/extract.tcl,))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS $(BACKEND_SETTINGS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
@@ -62,8 +63,11 @@ $(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/global_route
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(STAMPS)/detail_route
 	$(call run,8_route,$(OPENROAD) flow/detail_route.tcl)
 
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb $(STAMPS)/extract
+	$(call run,8_extract,$(OPENROAD) flow/extract.tcl)
+
 # Last timing repair on the extracted routes
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(STAMPS)/eco
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
 	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish

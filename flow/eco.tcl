@@ -11,21 +11,17 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
-# Timing on the extracted routes, one parasitics file read for each corner
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD)/$name.spef
-  read_spef -corner slow $::env(BUILD)/$name.spef
-  read_spef -corner fast $::env(BUILD)/$name.spef
-}
+# Timing on the extracted routes. Extraction drops the router's patches from
+# the database in memory, so the routed database is extracted in a session of
+# its own and this one reads the result.
+read_spef -corner slow $::env(BUILD)/8_route.spef
+read_spef -corner fast $::env(BUILD)/8_route.spef
 
 proc slack_line {label} {
   return [format "%s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $label \
     [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 }
 
-read_routed_parasitics 8_eco_before
 set before [slack_line "routed"]
 puts $before
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_hold_before.rpt
@@ -74,13 +70,43 @@ puts "ECO touched [llength $touched] cells"
 
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
+
+# Nothing touched, nothing to route
+set violations 0
+if {[llength $touched] > 0} {
+  # The router can stop with DRT-1231 on a pin of an untouched net that has
+  # lost its access point. That net's wires are destroyed too and the router
+  # runs again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} "$log\n$message"]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "detailed route after the ECO: $message"
+    }
+    foreach {line instance pin} $pins {
+      set net [[[$block findInst $instance] findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Pin $instance/$pin without access: net [$net getName] routed again"
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+}
 
 write_db $::env(BUILD)/8_eco.odb
 
-# Timing after the ECO
-read_routed_parasitics 8_eco_after
+# Timing after the ECO, extracted after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/8_eco.spef
+read_spef -corner slow $::env(BUILD)/8_eco.spef
+read_spef -corner fast $::env(BUILD)/8_eco.spef
 set after [slack_line "after ECO"]
 puts $after
 set channel [open $reports/8_eco_summary.rpt w]
