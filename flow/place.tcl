@@ -21,7 +21,11 @@ remove_buffers
 # pins on their edges, then the timing-driven placement
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_block_pins
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Routability mode inflates the cells of crowded bins. Without it, the
+# register file packed to about 60% in places, and its flip-flop pins left
+# most of the detailed router's markers on M2 there.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Port buffers and electrical repair. The function mode holds scan_en at 0,
 # which hides its net from both commands, so it is freed for them: the net
