@@ -19,6 +19,11 @@ ECO_SETUP_MARGIN_PS := 10
 ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 MAX_SETUP_LOSS_PS := 100
 
+# Detailed routing stops after this many passes, markers or not. The first
+# two take nearly two hours on twelve threads, and the markers left are
+# listed as open.
+ROUTE_PASSES := 2
+
 # Fill, with the SLVT fillers too, since a row gap beside an SLVT cell takes
 # only a filler of its own flavour
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -29,7 +34,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS FILL_CELLS
+export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS ROUTE_PASSES FILL_CELLS
 
 .PHONY: scan cts route eco finish backend signoff own-checks
 
@@ -45,9 +50,9 @@ BACKEND_SETTINGS := DONT_USE SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MAR
 $(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GATE $(BACKEND_SETTINGS)))
 $(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER $(BACKEND_SETTINGS)))
 $(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
-$(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS))
+$(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_PASSES))
 $(eval $(call stamp,extract,flow/extract.tcl,))
-$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS ROUTE_PASSES $(BACKEND_SETTINGS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
 

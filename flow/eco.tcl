@@ -79,7 +79,7 @@ if {[llength $touched] > 0} {
   # runs again, at most three times.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

@@ -22,9 +22,10 @@ remove_buffers
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_block_pins
 
-# Routability mode inflates the cells of crowded bins. Without it, the
-# register file packed to about 60% in places, and its flip-flop pins left
-# most of the detailed router's markers on M2 there.
+# Routability mode, as in the stock flow, inflates the cells of bins that
+# its wire estimate finds crowded. It changes nothing while that estimate
+# stays below its target, which the pin crowding of the register file does
+# not reach.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # Port buffers and electrical repair. The function mode holds scan_en at 0,
