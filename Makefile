@@ -41,7 +41,7 @@ $(STAMPS)/$(1): FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-.PHONY: all synth floorplan pdn place image stages check-floorplan check-floorplan-fails bench early ci FORCE
+.PHONY: all synth floorplan pdn place image image-final stages check-floorplan check-floorplan-fails bench early ci FORCE
 
 all: place
 
@@ -110,9 +110,12 @@ early: $(BUILD)/4_place.odb
 
 ci: bench place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 image: $(BUILD)/4_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	IMAGE_STAGE=4_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+image-final: $(BUILD)/9_final.odb flow/image.tcl
+	IMAGE_STAGE=9_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 include flow/backend.mk
 include flow/views.mk

@@ -14,15 +14,22 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # since a larger one would touch many cells that already pass.
 ECO_SETUP_MARGIN_PS := 10
 
+# The ECO stage is left out until detailed routing ends with no marker. Its
+# reroute takes the router's full passes again, nearly three hours here,
+# for a repair of a few picoseconds on a layout that still has markers.
+# ECO=1 puts it back between routing and fill.
+ECO ?= 0
+FINISH_FROM := $(if $(filter 1,$(ECO)),8_eco,8_route)
+
 # Global route: share of each layer's tracks held back, more on the crowded
 # lower layers, which detailed routing finds hardest
 ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
 MAX_SETUP_LOSS_PS := 100
 
 # Detailed routing stops after this many passes, markers or not. The first
-# two take nearly two hours on twelve threads, and the markers left are
+# three take nearly three hours on twelve threads, and the markers left are
 # listed as open.
-ROUTE_PASSES := 2
+ROUTE_PASSES := 3
 
 # Fill, with the SLVT fillers too, since a row gap beside an SLVT cell takes
 # only a filler of its own flavour
@@ -34,7 +41,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS ROUTE_PASSES FILL_CELLS
+export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS ROUTE_PASSES FINISH_FROM FILL_CELLS
 
 .PHONY: scan cts route eco finish backend signoff own-checks
 
@@ -53,7 +60,7 @@ $(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_AD
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_PASSES))
 $(eval $(call stamp,extract,flow/extract.tcl,))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS ROUTE_PASSES $(BACKEND_SETTINGS)))
-$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL))
+$(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL FINISH_FROM))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
 
 $(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan
@@ -75,7 +82,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb $(STAMPS)/extract
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
 	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/9_final.odb: $(BUILD)/8_eco.odb $(STAMPS)/finish
+$(BUILD)/9_final.odb: $(BUILD)/$(FINISH_FROM).odb $(STAMPS)/finish
 	$(call run,9_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
 # Written with the final database

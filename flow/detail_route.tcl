@@ -19,8 +19,10 @@ if {$antenna_violations > 0} {
   repair_antennas -jumper_only -iterations 3
 }
 
-# Markers written after every pass, to show where the router struggles
-detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
+# Markers written after every pass, to show where the router struggles. The
+# router counts its passes from 0 and stops after the one that it is given.
+set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
+detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $last_pass -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $reports/8_antenna.rpt]
 

@@ -77,9 +77,10 @@ if {[llength $touched] > 0} {
   # The router can stop with DRT-1231 on a pin of an untouched net that has
   # lost its access point. That net's wires are destroyed too and the router
   # runs again, at most three times.
+  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_PASSES) -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $last_pass -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break

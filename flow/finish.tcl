@@ -2,7 +2,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
 
 set ::clock_tree_built 1
-read_db $::env(BUILD)/8_eco.odb
+read_db $::env(BUILD)/$::env(FINISH_FROM).odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -49,7 +49,14 @@ report_clock_skew -setup -scenes slow -digits 1 >> $reports/9_final_summary.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/9_final_summary.rpt
 report_clock_latency -scenes slow -digits 1 >> $reports/9_final_summary.rpt
 report_clock_latency -scenes fast -digits 1 >> $reports/9_final_summary.rpt
-report_design_area >> $reports/9_final_summary.rpt
+
+# report_design_area takes no redirection, so its line is caught
+utl::teeStringBegin
+report_design_area
+set design_area [utl::teeStringEnd]
+set channel [open $reports/9_final_summary.rpt a]
+puts -nonewline $channel $design_area
+close $channel
 set channel [open $reports/8_route_summary.rpt r]
 set routing [read $channel]
 close $channel
