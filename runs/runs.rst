@@ -11,6 +11,7 @@ phys_regs        bench            --        --     --       --           --    -
 place_phys46     placement        +52.9     0      --       --           --    10,350     placed timing met, trial netlist done
 backend_first    global route     +34.0     0      +9.1     not read     --    12,940     go on to detailed route
 backend_full     detailed route   +24.9     0      +10.0    0            --    12,425     hold rounds; detailed route too slow
+backend_signoff  sign-off         +29.2     0      -0.3     0            3,843 12,425     routing capped; ECO left out; pending
 ================ ================ ========= ====== ======== ============ ===== ========== =====================================
 
-The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded.
+The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded. Those of ``backend_signoff`` are sign-off's on the routed database, and its DRC figure is the markers that sign-off's router check found.
