@@ -81,5 +81,12 @@ figure = "bench_sustained_ipc"      # instructions retired per cycle, steady sta
 min = 1.98
 
 [[goal]]
-figure = "bench_max_issue_latency"  # cycles from the front-end port to issue, queue empty, operands ready
+figure = "bench_issue_latency"      # worst cycles from the front-end port to issue, queue empty, operands ready
 max = 5
+
+# Outline, fixed at RTL freeze: the 1.4:1 die of 187.056 x 135.0 um that the
+# 48% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+min = 25250
+max = 25255
