@@ -15,7 +15,7 @@ export TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 export SYNTH_LIBS SYNTH_ABC_SCRIPT SYNTH_DONT_USE SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_TIE_HIGH SYNTH_TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN RING_INSET MACRO_HALO KEEPOUT_SIZE TAP_CELL TAP_DISTANCE
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER
-export PLACE_DENSITY SETUP_MARGIN_PS DONT_USE
+export PLACE_DENSITY CELL_PAD_SITES SETUP_MARGIN_PS DONT_USE
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
@@ -41,19 +41,21 @@ $(STAMPS)/$(1): FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-.PHONY: all synth floorplan pdn place image image-final stages check-floorplan check-floorplan-fails bench early ci FORCE
+.PHONY: all synth floorplan pdn global-place place image image-final stages check-floorplan check-floorplan-fails bench early ci FORCE
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+global-place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/4_place.odb
 
 $(eval $(call stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/config.mk))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/config.mk))
-$(eval $(call stamp,place,flow/place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
+$(eval $(call stamp,place,flow/place.tcl flow/open.tcl flow/config.mk $(SDC_FILES)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
@@ -65,25 +67,32 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(STAMPS)/place
+$(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb $(STAMPS)/global_place
+	$(call run,4_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/4_place.odb: $(BUILD)/4_global_place.odb $(STAMPS)/place
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 	$(PYTHON) scripts/stage_report.py $(BUILD)
 
 stages:
 	$(PYTHON) scripts/stage_report.py $(BUILD)
 
+# CI stops at the global placement, whose stage ends with the flow's checks,
+# and judges constraints, floorplan and supplies there
+EARLY_DATABASE ?= $(BUILD)/4_global_place.odb
+
 # Floorplan and scan targets on the placed design
-FLOORPLAN_DATABASE ?= $(BUILD)/4_place.odb
+FLOORPLAN_DATABASE ?= $(EARLY_DATABASE)
 check-floorplan: $(FLOORPLAN_DATABASE)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_DATABASE) $(BUILD)/2_floorplan.odb
 
 # The same check must fail on a bank turned R90, on a signal wire on M8 and on a missing database
-check-floorplan-fails: $(BUILD)/4_place.odb tests/rotated_macro.tcl tests/wire_on_layer.py
+check-floorplan-fails: $(EARLY_DATABASE) tests/rotated_macro.tcl tests/wire_on_layer.py
 	$(OPENROAD) tests/rotated_macro.tcl > $(BUILD)/logs/rotated_macro.log 2>&1
 	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/rotated_macro.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/rotated_macro.check 2>&1; \
 	  then echo "check-floorplan passed a bank turned R90"; exit 1; fi
 	@grep "^FAIL macro orientation" $(BUILD)/tests/rotated_macro.check
-	$(OPENROAD_PYTHON) tests/wire_on_layer.py $(BUILD)/4_place.odb M8 $(BUILD)/tests/wire_on_m8.odb
+	$(OPENROAD_PYTHON) tests/wire_on_layer.py $(EARLY_DATABASE) M8 $(BUILD)/tests/wire_on_m8.odb
 	@if $(CHECK_FLOORPLAN) $(BUILD)/tests/wire_on_m8.odb $(BUILD)/2_floorplan.odb > $(BUILD)/tests/wire_on_m8.check 2>&1; \
 	  then cat $(BUILD)/tests/wire_on_m8.check; echo "check-floorplan passed a signal wire on M8"; exit 1; fi
 	@grep "^FAIL signal and clock wiring on M1-M7: .* on M8 (1 of " $(BUILD)/tests/wire_on_m8.check
@@ -105,10 +114,10 @@ check-floorplan-scan-fails: $(SCAN_DATABASE) tests/tie_scan_out_gate.py
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-early: $(BUILD)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/4_place.odb
+early: $(EARLY_DATABASE)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DATABASE)
 
-ci: bench place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails
+ci: bench global-place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails
 
 # Layout pictures of the placed and the final design
 image: $(BUILD)/4_place.odb flow/image.tcl

@@ -5,6 +5,8 @@ SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 # Clock tree
 CTS_BUFFER := BUFx12_ASAP7_75t_L
 CTS_WIRE_LAYER := M5
+CTS_CLUSTER_SIZE := 30
+CTS_CLUSTER_DIAMETER := 40
 
 # Timing repair after the tree
 HOLD_MARGIN_PS := 10
@@ -24,12 +26,16 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),8_eco,8_route)
 # Global route: share of each layer's tracks held back, more on the crowded
 # lower layers, which detailed routing finds hardest
 ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
+# and more in bins of 5 um with more than 15 pins a square micron
+PIN_DENSE_BIN := 5
+PIN_DENSE_LIMIT := 15
+PIN_DENSE_ADJUSTMENTS := M2 0.7 M3 0.6
 MAX_SETUP_LOSS_PS := 100
+SLEW_MARGIN_PCT := 20
 
-# Detailed routing stops after this many passes, markers or not. The first
-# three take nearly three hours on twelve threads, and the markers left are
-# listed as open.
-ROUTE_PASSES := 3
+# Detailed routing runs until no marker is left. A route that has not
+# converged after this many passes fails its stage.
+ROUTE_PASSES := 16
 
 # Fill, with the SLVT fillers too, since a row gap beside an SLVT cell takes
 # only a filler of its own flavour
@@ -41,35 +47,36 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 GDS_ALLOW_EMPTY := fake.*
 PYTHON_EXE ?= python3
 
-export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS ROUTE_PASSES FINISH_FROM FILL_CELLS
+export PORT_BUFFER SCAN_OUT_GATE CTS_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN_PS HOLD_CELLS ECO_SETUP_MARGIN_PS ROUTE_ADJUSTMENTS PIN_DENSE_BIN PIN_DENSE_LIMIT PIN_DENSE_ADJUSTMENTS MAX_SETUP_LOSS_PS SLEW_MARGIN_PCT ROUTE_PASSES FINISH_FROM FILL_CELLS
 
 .PHONY: scan cts route eco finish backend signoff own-checks
 
-scan: $(BUILD)/5_scan.odb
-cts: $(BUILD)/6_cts.odb
+cts: $(BUILD)/5_cts.odb
+scan: $(BUILD)/6_scan.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
 finish: $(BUILD)/9_final.gds
 backend: finish
 
 BACKEND_FILES := flow/open.tcl flow/config.mk $(SDC_FILES)
-BACKEND_SETTINGS := DONT_USE SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
+BACKEND_SETTINGS := DONT_USE CELL_PAD_SITES SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_CELLS
+$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER $(BACKEND_SETTINGS)))
 $(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GATE $(BACKEND_SETTINGS)))
-$(eval $(call stamp,cts,flow/cts.tcl $(BACKEND_FILES),CTS_BUFFER CTS_WIRE_LAYER $(BACKEND_SETTINGS)))
-$(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS MAX_SETUP_LOSS_PS $(BACKEND_SETTINGS)))
+$(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS PIN_DENSE_BIN PIN_DENSE_LIMIT PIN_DENSE_ADJUSTMENTS MAX_SETUP_LOSS_PS SLEW_MARGIN_PCT $(BACKEND_SETTINGS)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_PASSES))
 $(eval $(call stamp,extract,flow/extract.tcl,))
 $(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS ROUTE_PASSES $(BACKEND_SETTINGS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL FINISH_FROM))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
 
-$(BUILD)/5_scan.odb: $(BUILD)/4_place.odb $(STAMPS)/scan
-	$(call run,5_scan,$(OPENROAD) flow/scan.tcl)
+# The chains are stitched after the tree, so that they can follow its leaves
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(STAMPS)/cts
+	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_scan.odb $(STAMPS)/cts
-	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/6_scan.odb: $(BUILD)/5_cts.odb $(STAMPS)/scan
+	$(call run,6_scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/7_groute.odb: $(BUILD)/6_cts.odb $(STAMPS)/global_route
+$(BUILD)/7_groute.odb: $(BUILD)/6_scan.odb $(STAMPS)/global_route
 	$(call run,7_groute,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(STAMPS)/detail_route

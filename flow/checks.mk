@@ -2,9 +2,9 @@
 default_goal := $(.DEFAULT_GOAL)
 
 CHECKS ?= build/checks/$(notdir $(BUILD))
-SCAN_DATABASE ?= $(BUILD)/5_scan.odb
+SCAN_DATABASE ?= $(BUILD)/6_scan.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-SLVT_DATABASE ?= $(BUILD)/4_place.odb
+SLVT_DATABASE ?= $(EARLY_DATABASE)
 
 .PHONY: check-four-state check-four-state-fails check-scan check-scan-fails check-slvt check-slvt-fails
 

@@ -1,11 +1,12 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
 
-read_db $::env(BUILD)/5_scan.odb
+read_db $::env(BUILD)/4_place.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+set_cell_padding
 set block [ord::get_db_block]
 
 # Macros off the clock net. The tree builder would give them a macro tree of
@@ -23,11 +24,15 @@ foreach iterm [$clock_net getITerms] {
 puts "Disconnected [llength $macro_pins] macro clock pins"
 
 # Trees on M5 wire, of LVT BUFx12. Dummy loads would leave buffers that
-# drive nothing.
+# drive nothing. The builder's default clusters gave 1,412 buffers for
+# 10,679 sinks in run backend_signoff, about seven sinks a leaf and up to 88
+# buffers in one 20 x 15 um bin over the register file, so the clusters are
+# set larger.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 
 # Leaf buffers of the clk tree that no clock gate stops: buffers are
 # followed from the port, clock gates are not
@@ -128,47 +133,29 @@ puts $balance
 detailed_placement
 estimate_parasitics -placement
 set reports $::env(BUILD)/reports
-set channel [open $reports/6_cts_clock.rpt w]
+set channel [open $reports/5_cts_clock.rpt w]
 puts $channel $balance
 close $channel
-report_clock_skew -setup -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
-report_clock_skew -hold -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
-report_clock_latency -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
-report_clock_latency -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
-report_cts -out_file $reports/6_cts_tree.rpt
-report_worst_slack -max -digits 1 > $reports/6_cts_before_repair.rpt
-report_tns -max -digits 1 >> $reports/6_cts_before_repair.rpt
-report_worst_slack -min -digits 1 >> $reports/6_cts_before_repair.rpt
-report_tns -min -digits 1 >> $reports/6_cts_before_repair.rpt
+report_clock_skew -setup -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
+report_clock_latency -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
+report_cts -out_file $reports/5_cts_tree.rpt
 
-# Setup, then hold, at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-set cells_before_hold [llength [$block getInsts]]
-hold_repair
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-write_db $::env(BUILD)/6_cts.odb
-write_sdc $::env(BUILD)/6_cts.sdc
+write_db $::env(BUILD)/5_cts.odb
+write_sdc $::env(BUILD)/5_cts.sdc
 
 # Reports
 estimate_parasitics -placement
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/6_cts_hold.rpt
-set channel [open $reports/6_cts_summary.rpt w]
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/5_cts_hold.rpt
+set channel [open $reports/5_cts_summary.rpt w]
 puts $channel [format "setup WNS %.1f ps at SS" [sta::worst_slack -max -scene slow]]
 puts $channel [format "hold WNS %.1f ps at FF, %.1f ps at SS" [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+puts $channel "cells [llength [$block getInsts]]"
 close $channel
-report_tns -max -digits 1 >> $reports/6_cts_summary.rpt
-report_tns -min -digits 1 >> $reports/6_cts_summary.rpt
-report_design_area >> $reports/6_cts_summary.rpt
-set channel [open $reports/6_cts_summary.rpt a]
-puts $channel "cells [llength [$block getInsts]], of which $hold_buffers added by hold repair"
-close $channel
-report_clock_skew -setup -scenes slow -digits 1 >> $reports/6_cts_clock.rpt
-report_clock_skew -hold -scenes fast -digits 1 >> $reports/6_cts_clock.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt

@@ -20,11 +20,17 @@ if {$antenna_violations > 0} {
 }
 
 # Markers written after every pass, to show where the router struggles. The
-# router counts its passes from 0 and stops after the one that it is given.
+# router ends when no marker is left. The pass limit is only a guard: a route
+# that has not converged by then fails the stage, and its database is kept
+# for the marker map. The router counts its passes from 0.
 set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
 detailed_route -output_drc $reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $last_pass -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $reports/8_antenna.rpt]
+if {$violations > 0} {
+  write_db $::env(BUILD)/8_route_failed.odb
+  error "detailed routing left $violations violations after $::env(ROUTE_PASSES) passes, listed in $reports/8_route_drc.rpt"
+}
 
 write_db $::env(BUILD)/8_route.odb
 
@@ -38,7 +44,4 @@ set wire_length [utl::teeStringEnd]
 set channel [open $reports/8_route_summary.rpt a]
 puts -nonewline $channel $wire_length
 close $channel
-report_design_area >> $reports/8_route_summary.rpt
-if {$violations > 0} {
-  puts "Detailed routing left $violations violations, listed in $reports/8_route_drc.rpt"
-}
+report_design_area

@@ -8,6 +8,7 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+set_cell_padding
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
@@ -33,9 +34,10 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted parasitics. Every cell in place is locked while
-# the new cells are legalized, so that only those move.
+# Slew, setup and hold repair on the extracted parasitics. Every cell in
+# place is locked while the new cells are legalized, so that only those move.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 hold_repair
 set locked {}
@@ -98,6 +100,10 @@ if {[llength $touched] > 0} {
     }
   }
   set violations [drt::detailed_route_num_drvs]
+}
+if {$violations > 0} {
+  write_db $::env(BUILD)/8_eco_failed.odb
+  error "detailed routing after the ECO left $violations violations, listed in $reports/8_eco_drc.rpt"
 }
 
 write_db $::env(BUILD)/8_eco.odb

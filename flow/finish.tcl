@@ -71,3 +71,11 @@ foreach inst [$block getInsts] {
 puts $channel "cells $cells, fill and taps aside"
 close $channel
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_final_electrical.rpt
+
+# Setup margin for the B stepping: the same database against the 1.20 ns
+# constraints, read last since they replace the clocks
+read_sdc constraints/func_b.sdc
+set channel [open $reports/9_final_summary.rpt a]
+puts $channel [format "setup WNS %.1f ps at SS against the B stepping's 1.20 ns" [sta::worst_slack -max -scene slow]]
+close $channel
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/9_final_setup_1200.rpt

@@ -5,15 +5,51 @@ set reports $::env(BUILD)/reports
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
 
-read_db $::env(BUILD)/6_cts.odb
+read_db $::env(BUILD)/6_scan.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
+set_cell_padding
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
+
+# Pin-dense bins hold back more of M2 and M3. In run backend_signoff the
+# router's markers gathered where cells had over 15 pins a square micron,
+# above the register file's read multiplexers, while global route saw the
+# same tracks as anywhere else and sent wires through.
+set bin_size [expr {round([ord::microns_to_dbu $::env(PIN_DENSE_BIN)])}]
+set pin_counts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set bin [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]]
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      incr pins
+    }
+  }
+  dict incr pin_counts $bin $pins
+}
+set dense_bins 0
+foreach {bin pins} $pin_counts {
+  if {$pins < $::env(PIN_DENSE_LIMIT) * $::env(PIN_DENSE_BIN) * $::env(PIN_DENSE_BIN)} {
+    continue
+  }
+  lassign $bin column row
+  set box [list [ord::dbu_to_microns [expr {$column * $bin_size}]] [ord::dbu_to_microns [expr {$row * $bin_size}]] \
+    [ord::dbu_to_microns [expr {($column + 1) * $bin_size}]] [ord::dbu_to_microns [expr {($row + 1) * $bin_size}]]]
+  foreach {layer adjustment} $::env(PIN_DENSE_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+  }
+  incr dense_bins
+}
+puts "Pin-dense bins: $dense_bins of [dict size $pin_counts]"
 
 # Global route, with its usage table kept as the congestion report. On
 # overflow the database is kept for the congestion map, and the run stops.
@@ -46,9 +82,12 @@ if {$setup_slack < -$::env(MAX_SETUP_LOSS_PS)} {
 # In the first pass, hold read on the new routes was 31 ps worse at FF than
 # the repair's own last figure, so hold is read again after each reroute and
 # repaired in up to three rounds.
+# The slew margin is for detours that global route does not show: in run
+# backend_signoff, 76 pins of weak gates' nets of 25 to 125 um ended over
+# the slew limit at SS once routed.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 hold_repair
 for {set round 1} {1} {incr round} {

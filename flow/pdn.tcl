@@ -18,10 +18,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M8 runs parallel to M6, so each M8 strap lies in the gap between two M6
-# pairs and joins the M5 straps that cross it by via stacks through M6 and M7.
-# M7 holds nothing else of the grid.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.749 -extend_to_boundary
+# M8 runs parallel to M6, and a VDD and a VSS strap share each gap between
+# two M6 pairs, 1.0 apart (the deck's spacing for straps over 1 um wide), so
+# that every row is within 2.7 um of an M8 strap of each net and every macro
+# has one of each across it. Each M8 strap joins the M5 straps that cross it
+# by via stacks through M6 and M7. M7 holds nothing else of the grid.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.105 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 
 # The stock via arrays break the deck's cut spacing on V6 (45 nm) and V8, so
@@ -30,10 +32,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: their M4 supply pins join the M5 straps that cross them
+# Macros: M5 straps of their own at 0.96 (20 tracks, snapped onto them) over
+# their M4 supply pins, joined to the pins, to M6 and, by the same stacks, to M8.
 define_pdn_grid -name macros -voltage_domains Core -macro -cells {fakeram7_64x28 fakeregfile_32x46} \
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.3 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 
 pdngen
 

@@ -4,7 +4,8 @@ import pathlib
 import re
 import sys
 
-STAGES = ["1_synth", "2_floorplan", "3_pdn", "4_place"]
+STAGES = ["1_synth", "2_floorplan", "3_pdn", "4_global_place", "4_place", "5_cts", "6_scan",
+          "7_groute", "8_route", "8_extract", "8_eco", "9_final", "9_gds"]
 
 
 def seconds(text):

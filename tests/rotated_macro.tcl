@@ -1,6 +1,6 @@
-# A bad input for the floorplan check: the placed database with its first
+# A bad input for the floorplan check: the globally placed database with its first
 # slice-table bank turned R90, which must fail the orientation item.
-read_db $::env(BUILD)/4_place.odb
+read_db $::env(BUILD)/4_global_place.odb
 
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
