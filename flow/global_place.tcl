@@ -34,7 +34,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Routability mode, as in the stock flow, inflates the cells of bins that
 # its wire estimate finds crowded. That estimate does not see crowded pins,
 # so both placements also pad each cell by a site on either side.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+# CI leaves timing out (PLACE_TIMING_DRIVEN = 0), since the resizer inside
+# timing-driven placement takes most of the stage's time and none of CI's
+# checks reads timing.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 
 # The global placement ends with the checks that stop the flow: supplies,
