@@ -18,28 +18,29 @@ foreach {cell port} [list {*}$::env(SYNTH_TIE_LOW) {*}$::env(SYNTH_TIE_HIGH)] {
 remove_buffers
 
 # Pins follow the cells that they serve: a first placement without them, the
-# pins on their edges, then the timing-driven placement
+# pins on their edges, then the placement with the pins
 global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 place_block_pins
 
-# Port buffers first. Timing-driven placement's resizer times the design
-# again for each net that it repairs, and each time it drives the 10,679
-# loads of the scan_en port afresh: over 20 minutes in one thread. Behind a
-# port buffer that net is no longer a port's. The function mode holds scan_en
-# at 0, which hides it from buffer_ports, so it is freed for the command.
+# Port buffers before the placement, so that they are placed with the cells
+# they drive. The function mode holds scan_en at 0, which hides it from
+# buffer_ports, so it is freed for the command.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
 # Routability mode, as in the stock flow, inflates the cells of bins that
 # its wire estimate finds crowded. That estimate does not see crowded pins,
-# so both placements also pad each cell by a site on either side.
-# CI leaves timing out (PLACE_TIMING_DRIVEN = 0), since the resizer inside
-# timing-driven placement takes most of the stage's time and none of CI's
-# checks reads timing.
-set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+# so both placements also pad each cell by a site on either side. The
+# placement is not timing-driven: the resizer inside it times the design
+# again for each net that it repairs, in one thread, and had not finished
+# after 13 minutes. Timing repair after legalization takes its place.
+global_placement -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
+
+# Legal placement, so that the supply check can find each cell on its rails
+set_cell_padding
+detailed_placement
 
 # The global placement ends with the checks that stop the flow: supplies,
 # constraints and endpoints
