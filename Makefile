@@ -128,3 +128,4 @@ image-final: $(BUILD)/9_final.odb flow/image.tcl
 
 include flow/backend.mk
 include flow/views.mk
+include flow/stepping_b.mk

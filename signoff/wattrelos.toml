@@ -35,7 +35,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched along the clock tree's leaves once the tree is built; the RTL ties scan_out low"
 
 [[allow]]
 what = "constant_output"

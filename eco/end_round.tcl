@@ -1,0 +1,188 @@
+# Close of every ECO round: legalize, reroute, fill and write the views
+
+# Cells that kept their outline and place are locked, so that only new
+# and resized cells move. An SLVT swap keeps the LVT cell's outline.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_S?L$} $master ""]
+}
+
+# Worst setup path through the cells that this round added
+proc report_new_cells {added path} {
+  if {[llength $added] == 0} {
+    return
+  }
+  set outputs [get_pins -of_objects [get_cells $added] -filter "direction == output"]
+  report_checks -path_delay max -scenes slow -through $outputs -digits 1 > $path
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $placed $name] master location
+  if {[footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The padding serves the cells placed now. The A database of run
+# backend_signoff was placed before the flow padded cells and breaks it at
+# 23,351 cells, so the check goes without it.
+set_placement_padding -global -right 0
+check_placement -verbose
+step_done "legalization"
+
+# What the round touched. Nets of new, moved or refooted cells lose their
+# wires; a Vt swap in place keeps them.
+set added {}
+set resized {}
+set moved {}
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master in $physical_cells} {
+    continue
+  }
+  if {![dict exists $placed $name]} {
+    lappend added $name
+    set reroute 1
+  } else {
+    lassign [dict get $placed $name] old_master old_location
+    set reroute 0
+    if {$old_master ne $master} {
+      lappend resized $name
+      set reroute [expr {[footprint $old_master] ne [footprint $master]}]
+    }
+    if {$old_location ne [$inst getLocation]} {
+      lappend moved $name
+      set reroute 1
+    }
+  }
+  if {!$reroute} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+}
+set rerouted [lsort -unique $rerouted]
+set touched [lsort -unique [concat $added $resized $moved]]
+set channel [open $reports/round${round}_touched.txt w]
+foreach name $added {
+  puts $channel "added $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $resized {
+  puts $channel "resized $name [lindex [dict get $placed $name] 0] [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $moved {
+  puts $channel "moved $name"
+}
+close $channel
+set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved; [llength $rerouted] nets rerouted"
+puts $counts
+
+global_connect
+global_route -end_incremental
+step_done "incremental global route"
+
+# Dry run: with ECO_ROUTE=0 the round ends before detailed routing. Its
+# timing keeps the extracted parasitics of every net as routed, which holds
+# for the Vt swaps, whose wires stay; the nets to be rerouted carry the
+# resizer's estimates.
+if {!$::env(ECO_ROUTE)} {
+  set after [slack_line "round $round after, extracted parasitics, [llength $rerouted] nets to reroute as estimated"]
+  puts $after
+  report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/round${round}_setup_after.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/round${round}_hold_after.rpt
+  report_new_cells $added $reports/round${round}_setup_new_cells.rpt
+  write_db $::env(B_BUILD)/${round}_eco_unrouted.odb
+  step_done "timing after, database written"
+  set channel [open $reports/round${round}_summary.rpt w]
+  puts $channel $before
+  puts $channel $after
+  puts $channel $counts
+  puts $channel "not detailed-routed: ECO_ROUTE=0"
+  puts $channel [join $step_times \n]
+  close $channel
+  exit
+}
+
+# The router can stop with DRT-1231 on a pin of an untouched net that has
+# lost its access point. That net's wires are destroyed too and the router
+# runs again, at most three times.
+set violations 0
+if {[llength $rerouted] > 0} {
+  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/round${round}_drc.rpt -droute_end_iter $last_pass -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} "$log\n$message"]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "detailed route in round $round: $message"
+    }
+    foreach {line instance pin} $pins {
+      set net [[[$block findInst $instance] findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Pin $instance/$pin without access: net [$net getName] routed again"
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+}
+step_done "detailed route"
+
+# Fill and supplies, then the views
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(B_BUILD)/${round}_eco.odb
+file copy -force $::env(B_BUILD)/${round}_eco.odb $::env(B_BUILD)/9_final.odb
+write_def $::env(B_BUILD)/9_final.def
+write_verilog -remove_cells $physical_cells $::env(B_BUILD)/9_final.v
+write_sdc $::env(B_BUILD)/9_final.sdc
+step_done "fill and views"
+
+# Timing on the new routes, extracted after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(B_BUILD)/${round}_eco.spef
+file copy -force $::env(B_BUILD)/${round}_eco.spef $::env(B_BUILD)/9_final.spef
+read_spef -corner slow $::env(B_BUILD)/${round}_eco.spef
+read_spef -corner fast $::env(B_BUILD)/${round}_eco.spef
+set after [slack_line "round $round after, extracted"]
+puts $after
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/round${round}_setup_after.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/round${round}_hold_after.rpt
+report_new_cells $added $reports/round${round}_setup_new_cells.rpt
+step_done "extraction and timing after"
+
+set channel [open $reports/round${round}_summary.rpt w]
+puts $channel $before
+puts $channel $after
+puts $channel $counts
+puts $channel "router violations $violations"
+puts $channel [join $step_times \n]
+close $channel
+if {$violations > 0} {
+  error "detailed routing in round $round left $violations violations, listed in $reports/round${round}_drc.rpt"
+}

@@ -1,0 +1,95 @@
+# The Makefile's default goal stays as it is, wherever this file is included
+default_goal := $(.DEFAULT_GOAL)
+
+# B stepping, 833 MHz: timing ECO rounds on a copy of the routed A database
+A_BUILD ?= build/$(DESIGN)
+A_DATABASE ?= $(A_BUILD)/9_final.odb
+A_SPEF ?= $(A_BUILD)/9_final.spef
+B_BUILD ?= build/$(DESIGN)_b
+B_THREADS ?= 3
+B_OPENROAD := openroad -no_init -no_splash -exit -threads $(B_THREADS)
+B_OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(B_THREADS)
+B_CHECKS ?= build/checks/$(notdir $(B_BUILD))
+
+# Setup is repaired to 15 ps over the 1.20 ns, enough for the reroute of
+# the few resized and new cells. Hold keeps 3 ps at FF.
+ECO_SETUP_TARGET_PS ?= 15
+ECO_HOLD_MARGIN_PS ?= 3
+ECO_SWAP_PASSES ?= 10
+ECO_SWAPS_PER_PASS ?= 200
+
+# ECO_ROUTE=0 ends a round after legalization and incremental global route
+ECO_ROUTE ?= 1
+
+ECO_SETTINGS = B_BUILD=$(B_BUILD) THREADS=$(B_THREADS) ECO_SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SWAP_PASSES=$(ECO_SWAP_PASSES) \
+  ECO_SWAPS_PER_PASS=$(ECO_SWAPS_PER_PASS) ECO_ROUTE=$(ECO_ROUTE)
+
+define eco_run
+	@mkdir -p $(B_BUILD)/logs $(B_BUILD)/reports
+	@echo "$(1): $(B_BUILD)/logs/$(1).log"
+	@env $(ECO_SETTINGS) ECO_FROM=$(2) ECO_FROM_SPEF=$(3) /usr/bin/time -v -o $(B_BUILD)/logs/$(1).time \
+	  $(B_OPENROAD) eco/$(1).tcl > $(B_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(B_BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
+endef
+
+.PHONY: eco-b eco-b-dry gds-b eco-budget eco-budget-fails
+
+eco-b: $(B_BUILD)/9_final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-budget
+gds-b: $(B_BUILD)/9_final.gds
+
+# The rounds never read the A database itself. Its files are not made
+# here: a missing one stops the target instead of starting the A flow.
+$(B_BUILD)/0_start.odb: $(wildcard $(A_DATABASE) $(A_SPEF))
+	@test -f $(A_DATABASE) || { echo "no A database $(A_DATABASE)"; exit 1; }
+	@test -f $(A_SPEF) || { echo "no A parasitics $(A_SPEF)"; exit 1; }
+	@mkdir -p $(B_BUILD)
+	cp $(A_DATABASE) $@
+	cp $(A_SPEF) $(B_BUILD)/0_start.spef
+
+$(B_BUILD)/1_eco.odb: $(B_BUILD)/0_start.odb eco/round1.tcl eco/start_round.tcl eco/end_round.tcl
+	$(call eco_run,round1,$(B_BUILD)/0_start.odb,$(B_BUILD)/0_start.spef)
+
+# Round 1 up to incremental global route, timed on the A parasitics
+eco-b-dry: $(B_BUILD)/0_start.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) ECO_ROUTE=0 eco-b-round1
+
+.PHONY: eco-b-round1
+eco-b-round1: $(B_BUILD)/0_start.odb
+	$(call eco_run,round1,$(B_BUILD)/0_start.odb,$(B_BUILD)/0_start.spef)
+
+# The last round writes the final views
+$(B_BUILD)/9_final.odb $(B_BUILD)/9_final.v $(B_BUILD)/9_final.def $(B_BUILD)/9_final.spef: $(B_BUILD)/1_eco.odb ;
+
+$(B_BUILD)/9_final.gds: $(B_BUILD)/9_final.odb
+	$(PYTHON_EXE) /opt/orfs/flow/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(B_BUILD)/9_final.lyt --reference-dir $(B_BUILD) --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(B_BUILD)/9_final.def -rd in_files='$(GDS_FILES)' -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(B_BUILD)/9_final.lyt -r /opt/orfs/flow/util/def2stream.py \
+	  > $(B_BUILD)/logs/9_gds.log 2>&1 || { tail -n 40 $(B_BUILD)/logs/9_gds.log; exit 1; }
+
+# ECO budget over all rounds: at most 5% of the A database's cells added,
+# resized or moved, and at most 25% SLVT
+B_DATABASE ?= $(B_BUILD)/9_final.odb
+eco-budget:
+	@mkdir -p $(B_CHECKS)
+	$(B_OPENROAD_PYTHON) scripts/eco_budget.py $(A_DATABASE) $(B_DATABASE) > $(B_CHECKS)/eco_budget.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) eco budget" $(B_CHECKS)/eco_budget.log || echo "FAIL eco budget: no verdict, see $(B_CHECKS)/eco_budget.log"; \
+	  grep -q "^PASS eco budget" $(B_CHECKS)/eco_budget.log && [ $$status -eq 0 ]
+
+# The budget check must fail on a B database with 6% of the cells resized
+# and on a missing B database
+eco-budget-fails: tests/eco_budget_resized.py
+	@mkdir -p $(B_CHECKS)/tests
+	$(B_OPENROAD_PYTHON) tests/eco_budget_resized.py $(A_DATABASE) $(B_CHECKS)/tests/resized_6pct.odb
+	@if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) eco-budget B_DATABASE=$(B_CHECKS)/tests/resized_6pct.odb > $(B_CHECKS)/tests/resized_6pct.check 2>&1; \
+	  then cat $(B_CHECKS)/tests/resized_6pct.check; echo "eco-budget passed a database with 6% of the cells resized"; exit 1; fi
+	@grep -E "^FAIL eco budget: [0-9]+ of [0-9]+ A instances touched, 6\.[0-9]+% against 5% \(0 added, [0-9]+ resized" $(B_CHECKS)/tests/resized_6pct.check
+	@if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) eco-budget B_DATABASE=$(B_CHECKS)/tests/missing.odb > $(B_CHECKS)/tests/missing.check 2>&1; \
+	  then echo "eco-budget passed a missing database"; exit 1; fi
+	@grep "^FAIL eco budget: no database" $(B_CHECKS)/tests/missing.check
+	@echo "eco-budget fails as it should on both bad inputs"
+
+.DEFAULT_GOAL := $(default_goal)
