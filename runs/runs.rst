@@ -12,6 +12,10 @@ place_phys46     placement        +52.9     0      --       --           --    1
 backend_first    global route     +34.0     0      +9.1     not read     --    12,940     go on to detailed route
 backend_full     detailed route   +24.9     0      +10.0    0            --    12,425     hold rounds; detailed route too slow
 backend_signoff  sign-off         +29.2     0      -0.3     0            3,843 12,425     routing capped; ECO left out; pending
+grid_estimate    IR estimate      --        --     --       --           --    --         M8 pair in every M6 gap
+ci_global_place  CI dry run       --        --     --       --           --    --         CI stops at global placement
+eco_b_dry        B round 1 trial  +15.7     0      +3.2     --           --    --         SLVT swaps first, then sizing
+closure_route    global route     -11.4     -356   +3.7     not ended    --    --         hold cells down; wires +27%
 ================ ================ ========= ====== ======== ============ ===== ========== =====================================
 
-The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded. Those of ``backend_signoff`` are sign-off's on the routed database, and its DRC figure is the markers that sign-off's router check found.
+The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded. Those of ``backend_signoff`` are sign-off's on the routed database, and its DRC figure is the markers that sign-off's router check found. The figures of ``eco_b_dry`` are against the B stepping's 1.20 ns on run ``backend_signoff``'s database, not routed. Those of ``closure_route`` are after the scan stage's repair, before global route.

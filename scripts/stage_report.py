@@ -20,7 +20,7 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: stage_report.py BUILD")
     build = pathlib.Path(sys.argv[1])
-    lines = [f"{'stage':<12} {'minutes':>8} {'peak GB':>8}"]
+    lines = [f"{'stage':<15} {'minutes':>8} {'peak GB':>8}"]
     missing = []
     for stage in STAGES:
         path = build / "logs" / f"{stage}.time"
@@ -34,7 +34,7 @@ def main():
             sys.exit(f"{path}: no wall time or peak memory")
         minutes = seconds(elapsed.group(1)) / 60
         gigabytes = int(memory.group(1)) / 1024 / 1024
-        lines.append(f"{stage:<12} {minutes:>8.1f} {gigabytes:>8.2f}")
+        lines.append(f"{stage:<15} {minutes:>8.1f} {gigabytes:>8.2f}")
     if missing:
         lines.append("not run: " + " ".join(missing))
     report = build / "reports" / "stages.txt"
