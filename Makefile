@@ -8,8 +8,14 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # CI stops at the global placement, whose stage ends with the flow's checks,
-# and judges constraints, floorplan and supplies there
+# and judges constraints, floorplan and supplies there. It places without
+# timing, since none of its checks reads timing.
 EARLY_DATABASE ?= $(BUILD)/4_global_place.odb
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+PLACE_TIMING_DRIVEN ?= 0
+else
+PLACE_TIMING_DRIVEN ?= 1
+endif
 
 include flow/config.mk
 include flow/checks.mk
@@ -19,7 +25,7 @@ export TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS
 export SYNTH_LIBS SYNTH_ABC_SCRIPT SYNTH_DONT_USE SYNTH_DRIVER SYNTH_LOAD_FF SYNTH_TIE_HIGH SYNTH_TIE_LOW
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN RING_INSET MACRO_HALO KEEPOUT_SIZE TAP_CELL TAP_DISTANCE
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_PIN_LAYER
-export PLACE_DENSITY CELL_PAD_SITES SETUP_MARGIN_PS DONT_USE
+export PLACE_DENSITY CELL_PAD_SITES PLACE_TIMING_DRIVEN SETUP_MARGIN_PS DONT_USE
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
@@ -58,7 +64,7 @@ place: $(BUILD)/4_place.odb
 $(eval $(call stamp,synth,$(RTL_FILES) design.json flow/synth.tcl flow/config.mk))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
 $(eval $(call stamp,pdn,flow/pdn.tcl flow/config.mk))
-$(eval $(call stamp,global_place,flow/global_place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES)))
+$(eval $(call stamp,global_place,flow/global_place.tcl flow/open.tcl flow/pins.tcl flow/config.mk $(SDC_FILES),PLACE_TIMING_DRIVEN))
 $(eval $(call stamp,place,flow/place.tcl flow/open.tcl flow/config.mk $(SDC_FILES)))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth

@@ -32,10 +32,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Routability mode, as in the stock flow, inflates the cells of bins that
 # its wire estimate finds crowded. That estimate does not see crowded pins,
 # so both placements also pad each cell by a site on either side. The
-# placement is not timing-driven: the resizer inside it times the design
-# again for each net that it repairs, in one thread, and had not finished
-# after 13 minutes. Timing repair after legalization takes its place.
-global_placement -routability_driven -density $::env(PLACE_DENSITY) \
+# resizer inside timing-driven placement runs repair_design twice, about ten
+# minutes each in one thread, so CI, which reads no timing, places without
+# it (PLACE_TIMING_DRIVEN = 0). Without it the sign-off flow lost 17 ps of
+# setup and 8% of wire length by the end of placement (run closure_route).
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_SITES) -pad_right $::env(CELL_PAD_SITES)
 
 # Legal placement, so that the supply check can find each cell on its rails
