@@ -13,7 +13,7 @@ Most of the placement stage is repair: the resizer inside timing-driven global p
 
 ``.ci/run`` now calls ``make -j 3 --output-sync=target ci``, so the bench group runs beside synthesis and placement.
 
-The global placement is no longer timing-driven, in CI or in the sign-off flow. With ``-timing_driven``, the resizer inside the placer times the design again for each net that it repairs, in one thread. In three attempts on this machine it had not finished after 9 to 13 minutes, and gdb, read twice, showed it in ``GraphDelayCalc::findDelays`` under ``RepairDesign::repairNet``. Buffering the 10,679-pin ``scan_en`` port first did not change that. Setup repair after legalization takes its place (see run ``closure_route`` for what that did to setup).
+CI's global placement is not timing-driven. With ``-timing_driven``, the resizer inside the placer times the design again for each net that it repairs, in one thread. In three attempts on this machine it had not finished after 9 to 13 minutes, and gdb, read twice, showed it in ``GraphDelayCalc::findDelays`` under ``RepairDesign::repairNet``. Buffering the 10,679-pin ``scan_en`` port first did not change that. For a while the sign-off flow placed without timing too. Run ``closure_route`` showed what that cost, and the flow is timing-driven again.
 
 Failed dry run
 --------------
@@ -26,24 +26,27 @@ The first dry run of the new target failed twice:
 Result
 ------
 
-The second dry run, of commit bf873e8 on a clean clone with an empty ``HOME``, passed (exit status 0) in 21 minutes 41 seconds, while a twelve-thread flow run shared the machine::
+The second dry run, of commit bf873e8 on a clean clone with an empty ``HOME``, passed (exit status 0) in 21 minutes 41 seconds, while a twelve-thread flow run shared the machine. Commit 6ac8f88 put timing-driven placement back into the sign-off flow and left it out in CI only (``make ci`` sets ``PLACE_TIMING_DRIVEN`` to 0). Its dry run, also on a clean clone with an empty ``HOME`` and beside other runs, passed in 17 minutes 53 seconds::
 
-    PASS  mutants      2 of 2 items passed, 255 s
-    PASS  sdc          21 of 21 items passed, 158 s
-    PASS slvt: 0 of 59205 standard cells SLVT, 0.0% against the cap of 25%, ...
+    PASS  mutants      2 of 2 items passed, 237 s
+    PASS  sdc          21 of 21 items passed, 118 s
+    check-slvt fails as it should on both bad inputs
     32 passed, 0 failed
     check-floorplan fails as it should on all three bad inputs
-    real	21m40.829s
+    real	17m52.629s
+    exit=0
 
 ================================ ============== =============
 Part                             Before (min)   After (min)
 ================================ ============== =============
 Bench group (beside the flow)    about 5        about 5
-Synthesis                        4.5            5.8
-Floorplan and power grid         1.6            2.5
-Placement                        26.2           6.0 (global)
+Synthesis                        4.5            5.7
+Floorplan and power grid         1.6            1.9
+Placement                        26.2           4.0 (global)
 ``--early`` and own checks       about 6        about 6
-Whole ``make ci``                about 42       21.7
+Whole ``make ci``                about 42       17.9
 ================================ ============== =============
 
-The SLVT check in CI now reads a database with no SLVT cell yet (repair makes them), so it can only fail there on its twin's bad input. It holds the final database in ``make signoff``. The new power grid made the power-grid stage slower (2.1 minutes against 1.3).
+The After column is the dry run of commit 6ac8f88.
+
+The SLVT check in CI now reads a database with no SLVT cell yet (repair makes them), so it can only fail there on its twin's bad input. It holds the final database in ``make signoff``. 
