@@ -26,10 +26,10 @@ FINISH_FROM := $(if $(filter 1,$(ECO)),8_eco,8_route)
 # Global route: share of each layer's tracks held back, more on the crowded
 # lower layers, which detailed routing finds hardest
 ROUTE_ADJUSTMENTS := M2 0.55 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.1
-# and more in bins of 5 um with more than 15 pins a square micron
+# and more in bins of 5 um with more than 16 pins a square micron
 PIN_DENSE_BIN := 5
-PIN_DENSE_LIMIT := 15
-PIN_DENSE_ADJUSTMENTS := M2 0.7 M3 0.6
+PIN_DENSE_LIMIT := 16
+PIN_DENSE_ADJUSTMENTS := M2 0.65 M3 0.5
 MAX_SETUP_LOSS_PS := 100
 SLEW_MARGIN_PCT := 20
 

@@ -17,7 +17,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 set block [ord::get_db_block]
 
 # Pin-dense bins hold back more of M2 and M3. In run backend_signoff the
-# router's markers gathered where cells had over 15 pins a square micron,
+# router's markers gathered where cells had 15 to 18 pins a square micron,
 # above the register file's read multiplexers, while global route saw the
 # same tracks as anywhere else and sent wires through.
 set bin_size [expr {round([ord::microns_to_dbu $::env(PIN_DENSE_BIN)])}]
