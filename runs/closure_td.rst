@@ -1,0 +1,62 @@
+closure_td: timing-driven placement again, global route clean
+=============================================================
+
+Run ``closure_route`` placed without timing and its global route did not converge. This run took the same synthesis, floorplan and grid databases and ran the stages from global placement to global route again, in a folder of its own on six threads, with two changes: global placement timing-driven again (as in commit 6ac8f88), and the milder pin-dense rule of commit 64c7eef (bins over 16 pins a square micron, M2 0.65 and M3 0.5, in place of 15, 0.7 and 0.6). Every other script and setting was the committed flow's. Detailed routing of its global-route database was then started on twelve threads.
+
+Global route
+------------
+
+It converged after 11 extra iterations, with no overflow. From ``reports/7_congestion.rpt``::
+
+    Pin-dense bins: 24 of 933
+    M2              319126        199019           62.36%             0 /  0 /  0
+    M3              537748        312918           58.19%             0 /  0 /  0
+    M4              551819        305937           55.44%             0 /  0 /  0
+    Total          3161801       1285599           40.66%             0 /  0 /  0
+
+and from ``reports/7_groute_summary.rpt`` and ``logs/7_groute.log``::
+
+    setup WNS -7.2 ps at SS
+    hold WNS 10.1 ps at FF, 24.4 ps at SS
+    Repair round 2: hold WNS 10.1 ps at FF, 145 cells added so far
+
+The worst setup path comes in at the ``mdu_req_ready`` port and ends on ``mdu.requests.entry_data[2][56]``, TNS -110.4 ps. Detailed routing gave 4 ps more setup than global route in run ``backend_signoff``; whether it does so here is open.
+
+Before and after
+----------------
+
+=========================================== ==================== ==================== ====================
+Figure                                      ``backend_signoff``  ``closure_route``    ``closure_td``
+=========================================== ==================== ==================== ====================
+Timing-driven global placement              yes                  no                   yes
+Setup WNS at SS after the placement stage   not kept             +39.8 ps             +56.5 ps
+SLVT cells after the placement stage        not kept             1,282                27
+Hold cells after the tree's repair          5,078                924                  1,050
+Scan links between two clock leaves         7,636                777                  777
+Clock-tree buffers                          1,419                1,057                1,027
+HPWL after the tree's repair, um            498,482              631,950              580,769
+Densest 20 x 15 um bin                      78%, 16.4 pins/um2   73%, 16.6 pins/um2   62%, 12.8 pins/um2
+Global route                                0 overflow, 35.2%    did not converge     0 overflow, 40.7%
+Global-route wire length, um                811,323              --                   909,742
+Setup WNS at SS after global route          +24.9 ps             --                   -7.2 ps
+Hold WNS at FF after global route           +10.0 ps             --                   +10.1 ps
+=========================================== ==================== ==================== ====================
+
+The padding took the densest bins down from 16 to 18 pins a square micron to under 13, and the register file's bins are no longer among the densest. It costs wire: 17% more HPWL and 12% more global-route wire than run ``backend_signoff``, and 5.5 points more of the tracks. The scan stage took 6 minutes here, against 35 in run ``closure_route``, whose setup repair had a hundred picoseconds to make up.
+
+=============== ======== ========
+Stage           Minutes  Peak GB
+=============== ======== ========
+Global place    30.5     2.15
+Place (repair)  5.3      1.79
+Clock tree      12.4     1.67
+Scan and repair 6.0      1.62
+Global route    14.7     3.25
+=============== ======== ========
+
+The global placement took 30.5 minutes on six threads, against 6.9 without timing, because of the resizer inside it; the placement stage after it has little left to repair.
+
+Run closure_route's global route
+--------------------------------
+
+Run ``closure_route``'s global route, and a second one of its scan database with this run's pin-dense rule, were stopped after 90 and 75 minutes. Both were still in FastRoute's extra iterations, each then taking minutes, and both had begun a second round of fifty after ``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_registers.gen_row\[11\].row_clock``. Neither wrote a congestion report.
