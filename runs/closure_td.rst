@@ -1,7 +1,7 @@
 closure_td: timing-driven placement again, global route clean
 =============================================================
 
-Run ``closure_route`` placed without timing and its global route did not converge. This run took the same synthesis, floorplan and grid databases and ran the stages from global placement to global route again, in a folder of its own on six threads, with two changes: global placement timing-driven again (as in commit 6ac8f88), and the milder pin-dense rule of commit 64c7eef (bins over 16 pins a square micron, M2 0.65 and M3 0.5, in place of 15, 0.7 and 0.6). Every other script and setting was the committed flow's. Detailed routing of its global-route database was then started on twelve threads.
+Run ``closure_route`` placed without timing and its global route did not converge. This run took the same synthesis, floorplan and grid databases and ran the stages from global placement to global route again, in a folder of its own on six threads, with two changes: global placement timing-driven again (as in commit 6ac8f88), and the milder pin-dense rule of commit 64c7eef (bins over 16 pins a square micron, M2 0.65 and M3 0.5, in place of 15, 0.7 and 0.6). Every other script and setting was the committed flow's, comments aside. Detailed routing of its global-route database was then started on twelve threads, and its databases were copied into the build folder with their stamps brought up to date by hand, so that ``make`` goes on from them.
 
 Global route
 ------------
@@ -55,6 +55,22 @@ Global route    14.7     3.25
 =============== ======== ========
 
 The global placement took 30.5 minutes on six threads, against 6.9 without timing, because of the resizer inside it; the placement stage after it has little left to repair.
+
+Detailed routing
+----------------
+
+Detailed routing of this run's global-route database started on twelve threads. Its first pass ended with about as many markers as run ``backend_signoff``'s, and took longer. From ``logs/8_route.log``::
+
+    [INFO DRT-0199]   Number of violations = 28910.
+    [INFO DRT-0267] cpu time = 09:17:56, elapsed time = 00:53:31, memory = 24679.25 (MB), peak = 27711.17 (MB)
+
+=========== ============================= =============================
+Pass        ``backend_signoff``           ``closure_td``
+=========== ============================= =============================
+1           29,780 markers, 40.7 minutes  28,910 markers, 53.5 minutes
+=========== ============================= =============================
+
+The first pass routes every net from its guides, so its count says little about convergence; in run ``backend_signoff`` the second and third passes left 5,323 and 4,415. When this record was written, the second pass was running and no marker map of this run existed yet.
 
 Run closure_route's global route
 --------------------------------
