@@ -59,18 +59,35 @@ The global placement took 30.5 minutes on six threads, against 6.9 without timin
 Detailed routing
 ----------------
 
-Detailed routing of this run's global-route database started on twelve threads. Its first pass ended with about as many markers as run ``backend_signoff``'s, and took longer. From ``logs/8_route.log``::
+Detailed routing of this run's global-route database started on twelve threads. Its first pass ended with about as many markers as run ``backend_signoff``'s and took longer; its second left 17% fewer. From ``logs/8_route.log``::
 
     [INFO DRT-0199]   Number of violations = 28910.
     [INFO DRT-0267] cpu time = 09:17:56, elapsed time = 00:53:31, memory = 24679.25 (MB), peak = 27711.17 (MB)
+    [INFO DRT-0199]   Number of violations = 4421.
+    [INFO DRT-0267] cpu time = 12:44:24, elapsed time = 01:14:59, memory = 27362.50 (MB), peak = 31610.58 (MB)
 
 =========== ============================= =============================
 Pass        ``backend_signoff``           ``closure_td``
 =========== ============================= =============================
 1           29,780 markers, 40.7 minutes  28,910 markers, 53.5 minutes
+2           5,323 markers, 67.6 minutes   4,421 markers, 75.0 minutes
 =========== ============================= =============================
 
-The first pass routes every net from its guides, so its count says little about convergence; in run ``backend_signoff`` the second and third passes left 5,323 and 4,415. When this record was written, the second pass was running and no marker map of this run existed yet.
+The markers after the second pass still gather over the register file, though less tightly. From ``scripts/marker_map.py`` on ``reports/8_route_drc.rpt-1.rpt``, which drew ``closure_td_markers_pass2.png`` (bins of 20 x 15 um, north up)::
+
+    layer M2 2255
+    layer M3 853
+    layer M4 706
+    bin x 140-160 y 30-45 um: 317
+    bin x 120-140 y 30-45 um: 309
+    bin x 120-140 y 45-60 um: 259
+    bin x 140-160 y 45-60 um: 226
+
+.. image:: closure_td_markers_pass2.png
+   :width: 240
+   :alt: Router markers after the second pass, hottest over the register file in the south-east
+
+In run ``backend_signoff`` the two hottest bins held 524 and 508 after the second pass. The register file's bins are now at 51 to 56% of cell area and about 15 pins a square micron, below the pin-dense rule's 16, so global route treated them as ordinary. Each still holds 43 to 60 BUFx12 of the register rows' clock tree and 244 to 306 OA22x2 of the read multiplexers. The next layout change belongs there: a lower density or a higher rule for the register file's area, and fewer, smaller leaf buffers under the row gates. The third pass was running at this record's last update; no GDS or sign-off run of this layout exists.
 
 Run closure_route's global route
 --------------------------------
