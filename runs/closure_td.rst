@@ -87,7 +87,7 @@ The markers after the second pass still gather over the register file, though le
    :width: 240
    :alt: Router markers after the second pass, hottest over the register file in the south-east
 
-In run ``backend_signoff`` the two hottest bins held 524 and 508 after the second pass. The register file's bins are now at 51 to 56% of cell area and about 15 pins a square micron, below the pin-dense rule's 16, so global route treated them as ordinary. Each still holds 43 to 60 BUFx12 of the register rows' clock tree and 244 to 306 OA22x2 of the read multiplexers. The next layout change belongs there: a lower density or a higher rule for the register file's area, and fewer, smaller leaf buffers under the row gates. The third pass was running at this record's last update; no GDS or sign-off run of this layout exists.
+In run ``backend_signoff`` the two hottest bins held 524 and 508 after the second pass. The register file's 20 x 15 um bins are now at 51 to 56% of cell area and about 15 pins a square micron on average, close to the pin-dense rule's 16 (which is judged on 5 um bins; which of these were held back was not read). Each still holds 43 to 60 BUFx12 of the register rows' clock tree and 244 to 306 OA22x2 of the read multiplexers. The next layout change belongs there: a lower density or a higher rule for the register file's area, and fewer, smaller leaf buffers under the row gates. The third pass was running at this record's last update; no GDS or sign-off run of this layout exists.
 
 Run closure_route's global route
 --------------------------------
