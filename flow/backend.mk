@@ -16,11 +16,9 @@ HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 # since a larger one would touch many cells that already pass.
 ECO_SETUP_MARGIN_PS := 10
 
-# The ECO stage is left out until detailed routing ends with no marker. Its
-# reroute takes the router's full passes again, nearly three hours here,
-# for a repair of a few picoseconds on a layout that still has markers.
-# ECO=1 puts it back between routing and fill.
-ECO ?= 0
+# The ECO stage runs between routing and fill. ECO=0 leaves it out, for a
+# look at the routed layout as the router left it.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 1,$(ECO)),8_eco,8_route)
 
 # Global route: share of each layer's tracks held back, more on the crowded
@@ -34,8 +32,8 @@ MAX_SETUP_LOSS_PS := 100
 SLEW_MARGIN_PCT := 20
 
 # Detailed routing runs until no marker is left. A route that has not
-# converged after this many passes fails its stage.
-ROUTE_PASSES := 16
+# converged after the router's own default of 64 passes fails its stage.
+ROUTE_PASSES := 64
 
 # Fill, with the SLVT fillers too, since a row gap beside an SLVT cell takes
 # only a filler of its own flavour
