@@ -34,6 +34,117 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 
+# Register rows, rebuilt by hand. Each of the register file's rows has its
+# own clock gate for 32 flops spread over the whole array, and the builder
+# gave each an H-tree of five BUFx12, two nets of it on the tree's double
+# spacing rule, which crowded the array's bins (run closure_td). Each row's
+# buffers go, its gate becomes an ICGx4 in the middle of its flops, and
+# ROW_LEAF_BUFFERS BUFx12 under it each drive one part of the flops, cut by
+# halving across the longer side of their box.
+proc bisect {sinks parts} {
+  if {$parts <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set parts [expr {$parts / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $parts] [bisect [lrange $sorted $half end] $parts]]
+}
+
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  set count [llength $sinks]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set row_gate_master [[ord::get_db] findMaster $::env(ROW_GATE)]
+set removed_buffers 0
+set row_buffers 0
+set rows 0
+foreach row_net [$block getNets] {
+  if {![regexp $::env(ROW_CLOCK_NETS) [$row_net getName] -> row]} {
+    continue
+  }
+  incr rows
+
+  # Flop clock pins below the builder's buffers
+  set sinks {}
+  set buffers {}
+  set nets [list $row_net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::env(CTS_BUFFER) && [string match clkbuf_* [$inst getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+      }
+    }
+    set nets $next
+  }
+
+  # Builder's buffers out, sinks back on the gate's net
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_buffers
+  }
+  $row_net setNonDefaultRule NULL
+
+  # Gate in the middle of its flops
+  set gate [[$row_net getFirstOutput] getInst]
+  $gate swapMaster $row_gate_master
+  $gate setLocation {*}[centroid $sinks]
+  $gate setPlacementStatus PLACED
+
+  # One leaf buffer for each part
+  set part_index 0
+  foreach part [bisect $sinks $::env(ROW_LEAF_BUFFERS)] {
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_row_${row}_$part_index"]
+    set net [odb::dbNet_create $block "clknet_row_${row}_$part_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $row_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[centroid $part]
+    $buffer setPlacementStatus PLACED
+    foreach sink $part {
+      [lindex $sink 0] connect $net
+    }
+    incr part_index
+    incr row_buffers
+  }
+}
+if {$rows == 0} {
+  error "no net matches ROW_CLOCK_NETS $::env(ROW_CLOCK_NETS)"
+}
+puts "Register rows: $rows rebuilt, $removed_buffers builder's buffers removed, $row_buffers leaf buffers placed"
+
 # Leaf buffers of the clk tree that no clock gate stops: buffers are
 # followed from the port, clock gates are not
 set leaves {}
@@ -66,7 +177,6 @@ puts "Found [llength $leaves] ungated leaf buffers on clk"
 # Each macro gets a leaf buffer of its own, beside its clock pins and fed
 # like the nearest leaf buffer. Hung on that leaf's net, the macros slowed
 # its edges past the clock slew limit.
-set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set macro_buffers [dict create]
 foreach pin $macro_pins {
   lassign $pin inst_name pin_name
@@ -140,6 +250,21 @@ report_clock_skew -setup -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_latency -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_latency -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
+
+# Worst slew at a register's clock pin over both corners, against sign-off's
+# clock slew limit
+set worst_slew 0
+set worst_pin {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set channel [open $reports/5_cts_clock.rpt a]
+puts $channel [format "worst clock slew at a register %.1f ps, %s" $worst_slew $worst_pin]
+close $channel
 report_cts -out_file $reports/5_cts_tree.rpt
 
 optimize_mirroring

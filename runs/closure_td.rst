@@ -87,7 +87,16 @@ The markers after the second pass still gather over the register file, though le
    :width: 240
    :alt: Router markers after the second pass, hottest over the register file in the south-east
 
-In run ``backend_signoff`` the two hottest bins held 524 and 508 after the second pass. The register file's 20 x 15 um bins are now at 51 to 56% of cell area and about 15 pins a square micron on average, close to the pin-dense rule's 16 (which is judged on 5 um bins; which of these were held back was not read). Each still holds 43 to 60 BUFx12 of the register rows' clock tree and 244 to 306 OA22x2 of the read multiplexers. The next layout change belongs there: a lower density or a higher rule for the register file's area, and fewer, smaller leaf buffers under the row gates. The third pass was running at this record's last update; no GDS or sign-off run of this layout exists.
+In run ``backend_signoff`` the two hottest bins held 524 and 508 after the second pass. The register file's 20 x 15 um bins are now at 51 to 56% of cell area and about 15 pins a square micron on average, close to the pin-dense rule's 16 (which is judged on 5 um bins; which of these were held back was not read). Each still holds 43 to 60 BUFx12 of the register rows' clock tree and 244 to 306 OA22x2 of the read multiplexers. The next layout change belongs there: a lower density or a higher rule for the register file's area, and fewer, smaller leaf buffers under the row gates. The third pass left 3,633 markers after 62.6 minutes, by layer M2 1,742, M3 734, M4 604, V3 114 and V4 112, and the same bins still led (x 140-160 y 30-45 um 289, x 120-140 y 30-45 um 244, x 120-140 y 45-60 um 235). The fourth pass, the first that only repairs markers, had reached 2,670 markers at 40% about six minutes in when the machine was replaced, and the run ended with it. Its logs and databases were in the build folder and are gone, so the figures of passes 3 and 4 are those read from the log while it ran, and no GDS or sign-off run of this layout exists.
+
+=========== =============================
+Pass        ``closure_td``
+=========== =============================
+3           3,633 markers, 62.6 minutes
+4           2,670 markers at 40%, stopped
+=========== =============================
+
+Three passes took over three hours and the register file's bins were still the worst, so we did not start this layout again. Run ``closure_rows`` rebuilt the register rows' clock trees, and the next routed layout carries that.
 
 Run closure_route's global route
 --------------------------------
