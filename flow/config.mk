@@ -49,5 +49,8 @@ SUPPLY_PIN_LAYER := M9
 # Placement
 PLACE_DENSITY := 0.62
 CELL_PAD_SITES := 1
+# The read multiplexers' cells have the most pins per area, and take a site on
+# either side
+PIN_DENSE_MASTERS := OA22x2_ASAP7_75t_L OA222x2_ASAP7_75t_L OA22x2_ASAP7_75t_SL OA222x2_ASAP7_75t_SL
 SETUP_MARGIN_PS := 50
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* DHL* DLL* SDFL*

@@ -73,4 +73,5 @@ proc check_endpoints {} {
 # it, pin access over the register file's read multiplexers failed.
 proc set_cell_padding {} {
   set_placement_padding -global -right $::env(CELL_PAD_SITES)
+  set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(CELL_PAD_SITES) -right $::env(CELL_PAD_SITES)
 }
