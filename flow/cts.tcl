@@ -145,6 +145,65 @@ if {$rows == 0} {
 }
 puts "Register rows: $rows rebuilt, $removed_buffers builder's buffers removed, $row_buffers leaf buffers placed"
 
+# Wide leaves. The bypass queue's entries each clock 99 flops
+# spread over most of the die, and the builder gave each entry eight leaves
+# of up to 21 flops over 40 x 18 um, whose clock slew reached 83.5 ps at TT
+# against 60 (run closure_pad). The builder leaves a leaf buffer at its tap
+# point, up to 20 um from its flops. Where a leaf's box, buffer included,
+# has a half perimeter of more than LEAF_SPLIT_SPAN um, its buffer moves to
+# the middle of its flops, and a leaf of more than LEAF_SPLIT_SINKS flops
+# gets a second BUFx12, fed from the same net, for one half of them.
+set split_leaves 0
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CTS_BUFFER) || ![regexp {^clkbuf_[0-9]} [$inst getName]]} {
+    continue
+  }
+  set leaf_net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set only_flops 1
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set only_flops 0
+      break
+    }
+    lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  if {!$only_flops} {
+    continue
+  }
+  lassign [lrange [[$inst findITerm Y] getAvgXY] 1 2] driver_x driver_y
+  set xs [lsort -integer [concat $driver_x [lmap sink $sinks {lindex $sink 1}]]]
+  set ys [lsort -integer [concat $driver_y [lmap sink $sinks {lindex $sink 2}]]]
+  set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  if {$span <= $::env(LEAF_SPLIT_SPAN)} {
+    continue
+  }
+  if {[llength $sinks] <= $::env(LEAF_SPLIT_SINKS)} {
+    $inst setLocation {*}[centroid $sinks]
+    incr moved_leaves
+    continue
+  }
+  lassign [bisect $sinks 2] kept moved
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_split_$split_leaves"]
+  set net [odb::dbNet_create $block "clknet_split_$split_leaves"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $moved {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  $buffer setLocation {*}[centroid $moved]
+  $buffer setPlacementStatus PLACED
+  $inst setLocation {*}[centroid $kept]
+  incr split_leaves
+}
+puts "Wide leaves: $split_leaves split, $moved_leaves buffers moved to their flops"
+
 # Leaf buffers of the clk tree that no clock gate stops: buffers are
 # followed from the port, clock gates are not
 set leaves {}
