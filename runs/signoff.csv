@@ -1,15 +1,15 @@
 name,figure,value
 wattrelos,bench_issue_latency,3
 wattrelos,bench_sustained_ipc,2
-wattrelos,cell_area_um2,9954.63
+wattrelos,cell_area_um2,9979.88
 wattrelos,core_area_um2,23879.9
 wattrelos,die_area_um2,25252.6
 wattrelos,excepted_endpoints,0
 wattrelos,exceptions,2
-wattrelos,hold_slack_ns,0.005599
+wattrelos,hold_slack_ns,0.010016
 wattrelos,period_ns,1.25
-wattrelos,power_mw,78.1011
-wattrelos,setup_slack_ns,0.037558
+wattrelos,power_mw,78.1251
+wattrelos,setup_slack_ns,0.014132
 wattrelos,synth_cells,66039
 wattrelos,timed_endpoints,44540
-wattrelos,wire_length_um,745744
+wattrelos,wire_length_um,745573
