@@ -93,11 +93,25 @@ foreach name $moved {
   puts $channel "moved $name"
 }
 close $channel
-set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved; [llength $rerouted] nets rerouted"
-puts $counts
-
 global_connect
 global_route -end_incremental
+
+# Incremental global route takes the wires off the nets of every cell that
+# changed master, Vt swaps too: round 1's 222 swaps on run closure_pad's
+# database left 549 nets open. Every net left without a wire is routed again.
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+set rerouted [lsort -unique [concat $rerouted [unwired_nets $block]]]
+set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved; [llength $rerouted] nets rerouted"
+puts $counts
 step_done "incremental global route"
 
 # Dry run: with ECO_ROUTE=0 the round ends before detailed routing. Its
@@ -148,6 +162,10 @@ if {[llength $rerouted] > 0} {
     }
   }
   set violations [drt::detailed_route_num_drvs]
+}
+set open_nets [unwired_nets $block]
+if {[llength $open_nets] > 0} {
+  error "round $round left [llength $open_nets] nets without a wire, first [lindex $open_nets 0]"
 }
 step_done "detailed route"
 

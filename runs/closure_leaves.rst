@@ -72,6 +72,24 @@ shift  FF     +5,634    +10.0   as in func
 
 The worst setup path at SS runs from ``front.d2[199]`` through the slice table's hit compare to ``bypass_queue.gen_bank[0].gen_row[4].stored_payload[23]``, 23.5 ps closer than in run ``closure_pad``: the moved leaf buffers clock the bypass queue earlier. The worst slew at SS is 0.3144 ns at ``_083896_/B``, against 0.32. The static drop is 11.9 mV (1.69%) on VDD and 10.4 mV (1.48%) on VSS, as in run ``closure_pad``, and power on the workload 78.1 mW. The SLVT share of the final database is 0.3% (225 of 65,774 cells), by ``check-slvt``. Our own checks passed on the final database, and each failed on its bad inputs.
 
+Static drop
+-----------
+
+``scripts/ir_map.py`` drew sign-off's pin voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) in 2 x 2 um bins, blue for no drop and red for the net's worst, north up::
+
+    429233 pins, worst drop 11.9 mV (1.69%) at commit.gen_bank\[1\].bank_instance.macro.macro (41.9, 108.6)
+    429233 pins, worst drop 10.4 mV (1.48%) at commit.gen_bank\[2\].bank_instance.macro.macro (60.0, 107.9)
+
+.. image:: closure_leaves_ir_vdd.png
+   :width: 240
+   :alt: Static drop on VDD, worst at the supply pins of two commit-buffer banks in the north-west
+
+.. image:: closure_leaves_ir_vss.png
+   :width: 240
+   :alt: Static drop on VSS, worst at the same banks
+
+The worst points are still the commit-buffer banks' own supply pins, but at 57% of the 21 mV budget. The rows stay in the lower part of the scale, and the north edge, the worst place in run ``backend_signoff``, shows only a few brighter bins beside the banks there. We did not split this run's drop by layer again, as run ``grid_estimate`` did for the old grid.
+
 Before and after
 ----------------
 

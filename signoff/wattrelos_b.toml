@@ -46,6 +46,12 @@ model = ["sim/macros/fakeregfile_32x46.sv"]
 name = "func_b"
 sdc = ["constraints/func_b.sdc"]
 
+# The A stepping's function mode at 1.25 ns, which the locked limits bind.
+# A B part that meets 1.20 ns must also meet it.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
 # Scan shift: scan_en held at 1, both clock pins at 10 ns
 [[mode]]
 name = "shift"
@@ -119,3 +125,8 @@ reason = "registers are word-wide and addresses are taken with bits [1:0] ignore
 what = "unread_input"
 names = ["axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "the writable registers, CONTROL and COMMAND, hold their bits in byte 0, bits 2:0, and the counters are read-only"
+
+# Power on the workload at the B stepping's period
+[power]
+mode = "func_b"
+workload = "test=workload +period_ns=1.2"
