@@ -37,3 +37,18 @@ The signed-off A database starts further from 1.20 ns, since its moved leaf buff
     round 1 touched 302 cells: 0 added, 302 resized, 0 moved; 714 nets rerouted
 
 The 714 nets are those that the incremental global route left without wires. The first attempt on four threads was killed by the kernel's out-of-memory killer at 28.5 GB, in the router's first pass, while ``make signoff``'s DRC ran beside it; the second ran on ten threads alone. Its router's first pass went over the whole die and left 1,805 markers.
+The router converged in four passes (1,805, 231, 194 and 0 markers), in 26.9 of the round's 30.1 minutes. From ``reports/round1_summary.rpt`` and ``make eco-budget``::
+
+    round 1 after, extracted: setup WNS 17.2 ps, TNS 0.0 ps at SS; hold WNS 9.9 ps, TNS 0.0 ps at FF
+    router violations 0
+    PASS eco budget: 302 of 65794 A instances touched, 0.46% against 5% (0 added, 302 resized, 0 moved, 0 removed); SLVT 527 of 65774 standard cells, 0.8% against 25% (fill and taps aside) in build/wattrelos_b/9_final.odb
+
+==================================== ======================= =======================
+Figure                               Before the round        After the round
+==================================== ======================= =======================
+Setup WNS at SS, 1.20 ns             -35.9 ps                +17.2 ps
+Setup TNS at SS                      -5,951.5 ps             0
+Hold WNS at FF                       +10.0 ps                +9.9 ps
+SLVT cells                           225                     527
+Instances touched                    --                      302 (0.46%)
+==================================== ======================= =======================
