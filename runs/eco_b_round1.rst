@@ -52,3 +52,14 @@ Hold WNS at FF                       +10.0 ps                +9.9 ps
 SLVT cells                           225                     527
 Instances touched                    --                      302 (0.46%)
 ==================================== ======================= =======================
+
+``signoff run signoff/wattrelos_b.toml -j 12 --record`` then passed every check in modes ``func_b``, ``func`` and ``shift``, in 15.8 minutes, and wrote the B stepping's figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS wattrelos_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +17.2 ps in ``func_b`` (from a commit-buffer bank's read data to ``retire_stage``) and +61.4 ps in ``func``, hold at FF +9.9 ps, the clock slew at TT 53.5 ps, the static drop 1.75% on VDD and 1.53% on VSS, and power on the workload at 1.20 ns 81.0 mW.
+
+What failed or went unchecked
+-----------------------------
+
+This is one round. Its router still runs whole passes over the die for 714 nets, and the record check of the B stepping compares nothing until the next run. We did not read the B stepping's worst paths beyond the first, nor try sizing before the swaps.

@@ -13,3 +13,17 @@ wattrelos,setup_slack_ns,0.014132
 wattrelos,synth_cells,66039
 wattrelos,timed_endpoints,44540
 wattrelos,wire_length_um,745573
+wattrelos_b,bench_issue_latency,3
+wattrelos_b,bench_sustained_ipc,2
+wattrelos_b,cell_area_um2,9979.88
+wattrelos_b,core_area_um2,23879.9
+wattrelos_b,die_area_um2,25252.6
+wattrelos_b,excepted_endpoints,0
+wattrelos_b,exceptions,2
+wattrelos_b,hold_slack_ns,0.009877
+wattrelos_b,period_ns,1.2
+wattrelos_b,power_mw,80.9971
+wattrelos_b,setup_slack_ns,0.017194
+wattrelos_b,synth_cells,65774
+wattrelos_b,timed_endpoints,66806
+wattrelos_b,wire_length_um,745573
