@@ -1,5 +1,5 @@
 closure_leaves: wide clock leaves split, the A stepping signed off
-=================================================================
+==================================================================
 
 Run ``closure_pad`` passed every sign-off check but the clock slew at TT, 83.5 ps against 60 ps at 107 bypass-queue flops. Each bypass-queue entry has a clock gate for its 99 flops, which lie over most of the die, and the builder gave each entry eight leaves. It leaves each leaf buffer at its tap point, up to 20 um from its flops, so a leaf of 21 flops had a box of 40 x 18 um with the buffer included. Grouping sign-off's TT slews of run ``closure_pad`` by leaf net, every leaf over 60 ps was such a leaf.
 
