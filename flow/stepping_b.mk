@@ -6,7 +6,7 @@ A_BUILD ?= build/$(DESIGN)
 A_DATABASE ?= $(A_BUILD)/9_final.odb
 A_SPEF ?= $(A_BUILD)/9_final.spef
 B_BUILD ?= build/$(DESIGN)_b
-B_THREADS ?= 3
+B_THREADS ?= $(THREADS)
 B_OPENROAD := openroad -no_init -no_splash -exit -threads $(B_THREADS)
 B_OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(B_THREADS)
 B_CHECKS ?= build/checks/$(notdir $(B_BUILD))
@@ -48,7 +48,11 @@ $(B_BUILD)/0_start.odb: $(wildcard $(A_DATABASE) $(A_SPEF))
 	cp $(A_DATABASE) $@
 	cp $(A_SPEF) $(B_BUILD)/0_start.spef
 
-$(B_BUILD)/1_eco.odb: $(B_BUILD)/0_start.odb eco/round1.tcl eco/start_round.tcl eco/end_round.tcl
+# Round 1 is redone when the content of its scripts or settings changes
+ECO_FILES := eco/round1.tcl eco/start_round.tcl eco/end_round.tcl flow/reroute.tcl flow/open.tcl flow/config.mk \
+  constraints/func_b.sdc constraints/func.sdc constraints/boundary.sdc
+$(eval $(call stamp,eco_b_round1,$(ECO_FILES),ECO_SETUP_TARGET_PS ECO_HOLD_MARGIN_PS ECO_SWAP_PASSES ECO_SWAPS_PER_PASS ECO_ROUTE ROUTE_PASSES B_THREADS))
+$(B_BUILD)/1_eco.odb: $(B_BUILD)/0_start.odb $(STAMPS)/eco_b_round1
 	$(call eco_run,round1,$(B_BUILD)/0_start.odb,$(B_BUILD)/0_start.spef)
 
 # Round 1 up to incremental global route, timed on the A parasitics
@@ -91,5 +95,25 @@ eco-budget-fails: tests/eco_budget_resized.py
 	  then echo "eco-budget passed a missing database"; exit 1; fi
 	@grep "^FAIL eco budget: no database" $(B_CHECKS)/tests/missing.check
 	@echo "eco-budget fails as it should on both bad inputs"
+
+# Hand-off views of the B database, its function mode at 1.20 ns
+B_VIEW_MODES := func_b shift
+$(eval $(call views_of,$(B_BUILD),constraints/func_b.sdc))
+
+.PHONY: views-b check-views-b own-checks-b
+views-b: $(call view_files,$(B_BUILD),$(B_VIEW_MODES))
+
+check-views-b: views-b
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-views check-views-fails \
+	  VIEWS_BUILD=$(B_BUILD) VIEW_MODES="$(B_VIEW_MODES)" CHECKS=$(B_CHECKS)
+
+# The project's own checks on the B database: ECO budget, views, floorplan
+# and pins against the A floorplan, scan chains as stitched in A, four-state
+# netlist and SLVT share
+own-checks-b: eco-b eco-budget-fails check-views-b
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan FLOORPLAN_DATABASE=$(B_DATABASE) CHECKS=$(B_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-scan SCAN_DATABASE=$(B_DATABASE) SCAN_CHAINS=$(A_BUILD)/reports/scan_chains.txt CHECKS=$(B_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-four-state FOUR_STATE_NETLIST=$(B_BUILD)/9_final.v CHECKS=$(B_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-slvt SLVT_DATABASE=$(B_DATABASE) CHECKS=$(B_CHECKS)
 
 .DEFAULT_GOAL := $(default_goal)

@@ -1,8 +1,6 @@
 # The Makefile's default goal stays as it is, wherever this file is included
 default_goal := $(.DEFAULT_GOAL)
 
-VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _SS.lib _FF.lib .v .spef .sdc)
 VIEWS_PORT ?= lsu_req_valid
 
 # Outputs held constant in function mode, which have no arc in the models:
@@ -10,22 +8,53 @@ VIEWS_PORT ?= lsu_req_valid
 # which the gate with scan_en holds low
 VIEWS_CONSTANT_OUTPUTS := fe_retire_pc[0] fe_retire_pc[1] fe_retire_pc[32] fe_retire_pc[33] \
   fe_trap_pc[0] fe_trap_pc[1] axi_bresp[0] axi_rresp[0] $(foreach chain,0 1 2 3 4 5 6 7,scan_out[$(chain)])
-CHECK_VIEWS = $(PYTHON) scripts/check_views.py $(1) '$(VIEWS_PORT)' $(foreach output,$(VIEWS_CONSTANT_OUTPUTS),'$(output)')
+
+# The views of a final database in its build folder: abstract, Liberty at SS
+# and FF, netlist, parasitics and the constraints of each mode
+view_files = $(addprefix $(1)/views/$(DESIGN),.lef _SS.lib _FF.lib .v .spef) \
+  $(foreach mode,$(2),$(1)/views/$(DESIGN)_$(mode).sdc)
+
+define view_run
+	@mkdir -p $(1)/logs
+	@echo "$(2): $(1)/logs/$(2).log"
+	@env BUILD=$(1) $(3) /usr/bin/time -v -o $(1)/logs/$(2).time $(OPENROAD) flow/views.tcl > $(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(1)/logs/$(2).log; echo "$(2) failed"; exit 1; }
+endef
+
+# Rules for the views of build folder $(1), whose function mode reads $(2).
+# Each Liberty corner is written in a session of its own.
+define views_of
+$(1)/views/$(DESIGN).lef: $(1)/9_final.odb flow/views.tcl
+	$$(call view_run,$(1),views_abstract,VIEW=abstract)
+
+$(1)/views/$(DESIGN)_%.lib: $(1)/9_final.odb $(1)/9_final.spef flow/views.tcl flow/config.mk $(SDC_FILES) $(2)
+	$$(call view_run,$(1),views_$$*,VIEW=$$* VIEW_SDC=$(2))
+
+$(1)/views/$(DESIGN)_%.sdc: $(1)/9_final.odb flow/views.tcl flow/config.mk $(SDC_FILES) $(2)
+	$$(call view_run,$(1),views_sdc_$$*,VIEW=sdc VIEW_SDC=constraints/$$*.sdc)
+
+$(addprefix $(1)/views/$(DESIGN),.v .spef): $(1)/views/$(DESIGN).%: $(1)/9_final.%
+	@mkdir -p $(1)/views
+	cp $$< $$@
+endef
+
+$(eval $(call views_of,$(BUILD),constraints/func.sdc))
+
+# The views that the checks read: the A stepping's unless a B target names
+# the B folder and modes
+VIEWS_BUILD ?= $(BUILD)
+VIEW_MODES ?= func shift
+VIEWS := $(VIEWS_BUILD)/views
+VIEW_FILES = $(call view_files,$(VIEWS_BUILD),$(VIEW_MODES))
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py $(1) '$(subst $(space),$(comma),$(VIEW_MODES))' '$(VIEWS_PORT)' \
+  $(foreach output,$(VIEWS_CONSTANT_OUTPUTS),'$(output)')
 CHECKS ?= build/checks/$(notdir $(BUILD))
+comma := ,
+space := $(subst ,, )
 
 .PHONY: views check-views check-views-fails
 
-views: $(VIEW_FILES)
-
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/9_final.odb flow/views.tcl
-	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/views.tcl flow/config.mk $(SDC_FILES)
-	$(call run,views_$*,env VIEW=$* $(OPENROAD) flow/views.tcl)
-
-$(addprefix $(VIEWS)/$(DESIGN),.v .spef .sdc): $(VIEWS)/$(DESIGN).%: $(BUILD)/9_final.%
-	@mkdir -p $(VIEWS)
-	cp $< $@
+views: $(call view_files,$(BUILD),func shift)
 
 # Every view present, an arc on each output of the LEF, the two corners apart
 check-views: $(VIEW_FILES)

@@ -65,8 +65,10 @@ if {$view eq "abstract"} {
 }
 
 # One corner's Liberty only. With both corners loaded the model takes the
-# slow clock-to-output into the fast view as well.
-set libraries [dict get {SS SLOW_LIBS FF FAST_LIBS} $view]
+# slow clock-to-output into the fast view as well. A mode's constraints are
+# written with the slow corner, since their port budgets name a reference
+# register rather than a time of one corner.
+set libraries [dict get {SS SLOW_LIBS FF FAST_LIBS sdc SLOW_LIBS} $view]
 foreach lib $::env($libraries) {
   read_liberty $lib
 }
@@ -82,13 +84,22 @@ proc read_without_warnings {command path} {
   }
 }
 read_without_warnings read_spef $::env(BUILD)/9_final.spef
+set ::clock_tree_built 1
+
+# A mode's constraints as the tools read them on the final netlist, with no
+# script of their own
+if {$view eq "sdc"} {
+  read_without_warnings read_sdc $::env(VIEW_SDC)
+  set mode [file rootname [file tail $::env(VIEW_SDC)]]
+  write_sdc $views/$::env(DESIGN)_$mode.sdc
+  exit
+}
 
 # Function constraints after the tree. Two of their boundary conditions would
 # go into every arc of the model, so they are left out while the constraints
 # are read: the clock ports' driving cell, which OpenSTA keeps over a later
 # set_drive 0, and the 10 fF on every port, which a later set_load 0 does not
 # take out of the model.
-set ::clock_tree_built 1
 set clock_ports {clk axi_clk}
 set unloaded_ports {}
 rename ::sta::set_drive_cell_cmd ::sta::set_drive_cell_all
@@ -103,7 +114,7 @@ rename ::sta::set_port_ext_pin_cap ::sta::set_port_ext_pin_cap_all
 proc ::sta::set_port_ext_pin_cap {port args} {
   lappend ::unloaded_ports [get_full_name $port]
 }
-read_without_warnings read_sdc constraints/func.sdc
+read_without_warnings read_sdc $::env(VIEW_SDC)
 rename ::sta::set_drive_cell_cmd {}
 rename ::sta::set_drive_cell_all ::sta::set_drive_cell_cmd
 rename ::sta::set_port_ext_pin_cap {}

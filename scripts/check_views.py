@@ -1,4 +1,4 @@
-# Hand-off views of the block: python3 scripts/check_views.py VIEWS PORT [CONSTANT_OUTPUT ...]
+# Hand-off views of the block: python3 scripts/check_views.py VIEWS MODE,... PORT [CONSTANT_OUTPUT ...]
 import os
 import re
 import sys
@@ -184,10 +184,10 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-if len(sys.argv) < 3:
-    fail("usage: python3 scripts/check_views.py VIEWS PORT [CONSTANT_OUTPUT ...]")
+if len(sys.argv) < 4:
+    fail("usage: python3 scripts/check_views.py VIEWS MODE,... PORT [CONSTANT_OUTPUT ...]")
     finish("")
-folder, port, constants = sys.argv[1], sys.argv[2], set(sys.argv[3:])
+folder, modes, port, constants = sys.argv[1], sys.argv[2].split(","), sys.argv[3], set(sys.argv[4:])
 
 # Every view present and not empty
 paths = {
@@ -196,8 +196,9 @@ paths = {
     "FF": f"{folder}/{DESIGN}_FF.lib",
     "netlist": f"{folder}/{DESIGN}.v",
     "spef": f"{folder}/{DESIGN}.spef",
-    "sdc": f"{folder}/{DESIGN}.sdc",
 }
+for mode in modes:
+    paths[f"sdc {mode}"] = f"{folder}/{DESIGN}_{mode}.sdc"
 sizes = {}
 for kind, path in paths.items():
     if not os.path.isfile(path):
@@ -291,11 +292,13 @@ with open(paths["spef"]) as handle:
     header = handle.read(4096)
 if not re.search(rf'^\*DESIGN "?{DESIGN}"?\s*$', header, flags=re.M):
     fail(f"{paths['spef']} has no *DESIGN {DESIGN} in its header")
-with open(paths["sdc"]) as handle:
-    constraints = handle.read()
-for clock in ("clk", "axi_clk"):
-    if not re.search(rf"^create_clock -name {clock} ", constraints, flags=re.M):
-        fail(f"{paths['sdc']} creates no clock {clock}")
+for mode in modes:
+    path = paths[f"sdc {mode}"]
+    with open(path) as handle:
+        constraints = handle.read()
+    for clock in ("clk", "axi_clk"):
+        if not re.search(rf"^create_clock -name {clock} ", constraints, flags=re.M):
+            fail(f"{path} creates no clock {clock}")
 
 finish(f"{len(sizes)} views in {folder}, {len(signal_pins)} signal pins of which {len(outputs)} outputs "
        f"({len(constants)} constant), {arcs['SS']} arcs at SS and {arcs['FF']} at FF, "
