@@ -1,6 +1,5 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
-source flow/reroute.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
@@ -56,7 +55,6 @@ check_placement -verbose
 
 # Nets of new, resized or moved cells lose their wires and are routed again
 set touched {}
-set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -65,13 +63,9 @@ foreach inst [$block getInsts] {
   lappend touched $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted [$net getName]
   }
 }
 puts "ECO touched [llength $touched] cells"
@@ -80,19 +74,32 @@ global_connect
 global_route -end_incremental
 
 # Nothing touched, nothing to route
-set rerouted [lsort -unique [concat $rerouted [unwired_nets $block]]]
 set violations 0
-if {[llength $rerouted] > 0} {
-  set cells {}
-  foreach name $touched {
-    lappend cells [$block findInst $name]
+if {[llength $touched] > 0} {
+  # The router can stop with DRT-1231 on a pin of an untouched net that has
+  # lost its access point. That net's wires are destroyed too and the router
+  # runs again, at most three times.
+  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $last_pass -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} "$log\n$message"]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "detailed route after the ECO: $message"
+    }
+    foreach {line instance pin} $pins {
+      set net [[[$block findInst $instance] findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Pin $instance/$pin without access: net [$net getName] routed again"
+    }
   }
-  lassign [route_changed_nets $block $cells $reports/8_eco_drc.rpt $::env(ROUTE_PASSES)] violations rerouted
-}
-puts "ECO rerouted [llength $rerouted] nets"
-set open_nets [unwired_nets $block]
-if {[llength $open_nets] > 0} {
-  error "the ECO left [llength $open_nets] nets without a wire, first [lindex $open_nets 0]"
+  set violations [drt::detailed_route_num_drvs]
 }
 if {$violations > 0} {
   write_db $::env(BUILD)/8_eco_failed.odb
@@ -113,7 +120,6 @@ set channel [open $reports/8_eco_summary.rpt w]
 puts $channel $before
 puts $channel $after
 puts $channel "cells touched [llength $touched] of [llength [dict keys $placed]] before the ECO"
-puts $channel "nets rerouted [llength $rerouted]"
 puts $channel "router violations $violations"
 close $channel
 report_tns -max -digits 1 >> $reports/8_eco_summary.rpt
