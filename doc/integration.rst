@@ -92,7 +92,7 @@ Outline and supplies
 
 The die is 187.056 by 135.0 um. Signals use M1 to M7 only. The block's grid has M1 and M2 rails, M5 and M6 straps, M8 straps at a 5.4 um pitch and M9 straps at a 21.6 um pitch, with the supply pins ``VDD`` and ``VSS`` on the M9 straps. The grid also leaves pin shapes on M8 where its straps meet the west and east edges. The top may route over the block on M8 and M9 between the straps, which the abstract gives as obstructions.
 
-The specification allows 3% static drop per rail from the top's bumps to the cells. Our sign-off measures the block's own part, fed at the M9 straps, which we read as this level's share. Run ``closure_leaves`` measured 1.69% on VDD and 1.48% on VSS at the typical corner, which leaves the top 1.3% on VDD and 1.5% on VSS for its own grid and bumps.
+The specification allows 3% static drop per rail from the top's bumps to the cells. Our sign-off measures the block's own part, fed at the M9 straps, which we read as this level's share. Run ``release`` measured 1.69% on VDD and 1.48% on VSS on the A stepping and 1.75% and 1.53% on the B stepping, at the typical corner. That leaves the top at least 1.2% on VDD and 1.4% on VSS for its own grid and bumps.
 
 Scan
 ----
