@@ -130,3 +130,31 @@ signoff: own-checks own-checks-b
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# Static drop of the last sign-off run split by layer and via level. It
+# reads the final database as it is and never builds it, since sign-off's
+# folder belongs to that database. The failing twin gives the split
+# currents a tenth too low, which its agreement with sign-off's pin
+# voltages must catch.
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_SUPPLY := 0.7
+.PHONY: ir-split ir-split-fails ir-network
+ir-split:
+	@for net in VDD VSS; do \
+	  $(MAKE) -s ir-network IR_NET=$$net || exit 1; \
+	  kind=power; [ $$net = VSS ] && kind=ground; \
+	  $(PYTHON) scripts/ir_split.py $(BUILD)/reports/ir_$$net.sp $(IR_DIR)/$$net.current.csv $(IR_DIR)/$$net.voltage.csv \
+	    $(IR_DIR)/$$net.tcl $(IR_SUPPLY) $$kind $(BUILD)/reports/ir_split_$$net.rpt || exit 1; \
+	done
+
+ir-network:
+	$(call run,ir_network_$(IR_NET),env IR_DATABASE=$(BUILD)/9_final.odb IR_NET=$(IR_NET) IR_DIR=$(IR_DIR) \
+	  IR_SUPPLY=$(IR_SUPPLY) IR_SPICE=$(BUILD)/reports/ir_$(IR_NET).sp $(OPENROAD) flow/ir_split.tcl)
+
+ir-split-fails:
+	@$(MAKE) -s ir-network IR_NET=VDD
+	@awk -F, 'NR == 1 {print; next} {OFS = ","; $$7 = $$7 * 0.9; print}' $(IR_DIR)/VDD.current.csv > $(BUILD)/reports/ir_low.current.csv
+	@if $(PYTHON) scripts/ir_split.py $(BUILD)/reports/ir_VDD.sp $(BUILD)/reports/ir_low.current.csv $(IR_DIR)/VDD.voltage.csv \
+	  $(IR_DIR)/VDD.tcl $(IR_SUPPLY) power $(BUILD)/reports/ir_split_low.rpt; \
+	  then echo "ir_split.py passed currents a tenth too low"; exit 1; fi
+	@echo "ir_split.py fails as it should on currents a tenth too low"
