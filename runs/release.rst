@@ -37,6 +37,20 @@ Our own checks on the A database all passed and each failed on its bad inputs::
     PASS slvt: 225 of 65774 standard cells SLVT, 0.3% against the cap of 25% ...
     PASS views: 7 views in build/wattrelos/views, 829 signal pins of which 396 outputs (16 constant), 1172 arcs at SS and 1172 at FF ...
 
+Slew before the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The slew limit at SS is the Liberty's 320 ps. On this run's routed database, before the ECO stage, with its extracted parasitics read at SS (``report_check_types -max_slew -violators`` in a scratch session), ten pins on two nets were over it::
+
+    place10252/A                          320.00  331.47  -11.47 (VIOLATED)
+    place10250/A                          320.00  330.36  -10.36 (VIOLATED)
+    _098215_/A2                           320.00  329.53   -9.53 (VIOLATED)
+    ...
+    place10768/A                          320.00  328.62   -8.62 (VIOLATED)
+    _100280_/A2                           320.00  325.17   -5.17 (VIOLATED)
+
+Eight are the loads of net ``_046757_``, driven by the OR3x1 ``_097970_``, and two of ``net10737``, one of twelve loads of the BUFx2 ``place10769``. Repair at global route works on estimated wires and left both, so the cause is the routed wiring of weak drivers. The ECO stage's ``repair_design`` on the extracted routes found them (``Found 2 slew violations``) and put a buffer on each net, and sign-off's electrical check found no pin over the limit. Run ``backend_signoff``'s 76 pins had no such ECO behind them, but its database and sign-off folder no longer exist, so their nets were not read.
+
 The B stepping
 --------------
 
