@@ -72,10 +72,10 @@ Where the held route breaks the rules
 
 The router's own checker, ``drt::check_drc`` over the whole die (3 to 4 minutes on eight threads), reports 1,164 violations on run ``release``'s ECO database, which sign-off passed, and 1,347 on the held route's, made from run ``closure_leaves``'s routed database, which run ``release`` rebuilt with the same figures. All 1,164 of the first are among the second. The 183 new ones are 166 corner-spacing, 12 end-of-line keep-out, 4 end-of-line spacing and 1 metal-spacing violations, each between a rerouted net and a held one, close to the 178 that sign-off found. So the checker, run against the routed input, sees what the held route misses, but mending it needs the router with those nets as routed nets.
 
-Two more attempts
------------------
+Three more attempts
+-------------------
 
-Both ran on run ``release``'s databases on eight threads.
+All three ran on run ``release``'s databases on eight threads.
 
 Nets near the route kept as routed nets. ``flow/reroute.tcl`` was changed so that a net with a shape within 3 um of a guide of a net to route, or of a changed cell, keeps its wire as a routed net, which the router checks with every rule, and only nets farther away are held. In the A stepping's ECO stage that kept far more nets than expected::
 
@@ -85,16 +85,19 @@ The router's first pass routed the kept nets again too, since its first passes t
 
 Router steps of our own. ``detailed_route -single_step_dr`` prepares the router and ``drt::step_dr`` runs one pass with the window size, offset, costs and rip-up mode given. A scratch script took the wires off 21 nets of the ECO database (every 3,000th signal net) and ran one step in rip-up mode 3 and then steps in mode 0, with no net held. The first step took 12.7 minutes and left 196 markers, the second was at 60% after 7 minutes with 107 when we stopped it. Each step builds the router's windows over the whole die, and with every net a routed net one step costs as much as one of the whole-die passes, 10.4 minutes for the first in run ``release`` on twelve threads.
 
+Held nets, routed nets at twice the spacing. Back to the held route of commit f20102d, the nets to route got a non-default rule of twice the spacing on every layer (``create_ndr -spacing *2``, ``assign_ndr``), 36 nm on M2, so that a new wire could not come within the 20 nm of the corner-spacing rule or the 31 nm of the end-of-line rules of a held shape. The router could not keep that spacing: its first pass ended with 6,594 markers after 7.9 minutes and its second with 6,472, and we stopped the stage. The router writes its marker report only at its end, so we did not see where the markers lay.
+
 =================================== ===================== ================== ==================================
 Attempt                             Nets the router took  First pass         Result
 =================================== ===================== ================== ==================================
 Every other net held (f20102d)      89                    650 markers        router clean, 183 new violations
 Nets within 3 um kept               26,279                5,071 markers      stopped in the second pass
 Own steps, no net held              every net             196 markers        stopped in the second step
+Held, twice the spacing             89                    6,594 markers      stopped in the second pass
 Whole-die passes (in the flow)      every net             427 markers        clean, sign-off passes
 =================================== ===================== ================== ==================================
 
 What failed or went unchecked
 -----------------------------
 
-The held route itself failed sign-off's routing check, as above, and the two later attempts were stopped, so the change-only reroute that the ECO stage should have is not done. The flow keeps whole-die router passes. The B round's held route on four threads was killed by the kernel's out-of-memory killer at 24.7 GB in its router's first pass, with a sign-off check and a placement running beside it, and was not run again. A DRT-1231 stop and a second router call in one session were seen only as above.
+The held route itself failed sign-off's routing check, as above, and the three later attempts were stopped, so the change-only reroute that the ECO stage should have is not done. The flow keeps whole-die router passes. The B round's held route on four threads was killed by the kernel's out-of-memory killer at 24.7 GB in its router's first pass, with a sign-off check and a placement running beside it, and was not run again. A DRT-1231 stop and a second router call in one session were seen only as above.

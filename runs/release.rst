@@ -98,4 +98,4 @@ The worst A setup path runs from ``front.d2[199]`` to a bypass-queue payload flo
 What failed or went unchecked
 -----------------------------
 
-The ``lock`` check had nothing to judge in the clone, which lies outside the project's folder, so the locked limits were compared only in the project's own checkout (CI runs that check). The DRC deck ran on 54 of the die's 266 windows, as sign-off draws them; another ``--seed`` would draw others. The first ``make signoff`` ended with the error above instead of a verdict, so the verdicts come from the second, which rebuilt nothing. The B views were built and checked by ``make signoff`` but not compared with the A views beyond the view check's own rules.
+The ``lock`` check had nothing to judge in the clone, which lies outside the project's folder, so the locked limits were compared only in the project's own checkout (CI runs that check). The DRC deck ran on 54 of the die's 266 windows, as sign-off draws them. Two more draws on the A layout, ``signoff run signoff/wattrelos.toml --only drc --seed 2`` and ``--seed 3``, each with its own ``--out``, passed in 582 and 643 seconds. The draws may overlap, so at most 162 windows have been checked, and the B layout had only its sign-off draw. The first ``make signoff`` ended with the error above instead of a verdict, so the verdicts come from the second, which rebuilt nothing. The B views were built and checked by ``make signoff`` but not compared with the A views beyond the view check's own rules.
