@@ -99,16 +99,6 @@ global_route -end_incremental
 # Incremental global route takes the wires off the nets of every cell that
 # changed master, Vt swaps too: round 1's 222 swaps on run closure_pad's
 # database left 549 nets open. Every net left without a wire is routed again.
-proc unwired_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    lappend nets [$net getName]
-  }
-  return $nets
-}
 set rerouted [lsort -unique [concat $rerouted [unwired_nets $block]]]
 set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved; [llength $rerouted] nets rerouted"
 puts $counts
@@ -136,32 +126,9 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 
-# The router can stop with DRT-1231 on a pin of an untouched net that has
-# lost its access point. That net's wires are destroyed too and the router
-# runs again, at most three times.
 set violations 0
 if {[llength $rerouted] > 0} {
-  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/round${round}_drc.rpt -droute_end_iter $last_pass -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} "$log\n$message"]
-    if {$attempt == 3 || [llength $pins] == 0} {
-      error "detailed route in round $round: $message"
-    }
-    foreach {line instance pin} $pins {
-      set net [[[$block findInst $instance] findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "Pin $instance/$pin without access: net [$net getName] routed again"
-    }
-  }
-  set violations [drt::detailed_route_num_drvs]
+  set violations [reroute $block $reports/round${round}_drc.rpt $::env(ROUTE_PASSES)]
 }
 set open_nets [unwired_nets $block]
 if {[llength $open_nets] > 0} {

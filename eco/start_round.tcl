@@ -2,6 +2,7 @@
 # parasitics at SS and FF, timed against the B stepping's 1.20 ns
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
+source flow/reroute.tcl
 
 set round $::env(ECO_ROUND)
 set reports $::env(B_BUILD)/reports

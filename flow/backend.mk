@@ -71,7 +71,7 @@ $(eval $(call stamp,scan,flow/scan.tcl $(BACKEND_FILES),PORT_BUFFER SCAN_OUT_GAT
 $(eval $(call stamp,global_route,flow/global_route.tcl $(BACKEND_FILES),ROUTE_ADJUSTMENTS PIN_DENSE_BIN PIN_DENSE_LIMIT PIN_DENSE_ADJUSTMENTS MAX_SETUP_LOSS_PS SLEW_MARGIN_PCT $(BACKEND_SETTINGS)))
 $(eval $(call stamp,detail_route,flow/detail_route.tcl $(BACKEND_FILES),SIGNAL_LAYERS CLOCK_LAYERS ROUTE_PASSES))
 $(eval $(call stamp,extract,flow/extract.tcl,))
-$(eval $(call stamp,eco,flow/eco.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS ROUTE_PASSES $(BACKEND_SETTINGS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/reroute.tcl $(BACKEND_FILES),ECO_SETUP_MARGIN_PS ROUTE_PASSES $(BACKEND_SETTINGS)))
 $(eval $(call stamp,finish,flow/finish.tcl $(BACKEND_FILES),FILL_CELLS TAP_CELL FINISH_FROM))
 $(eval $(call stamp,gds,$(KLAYOUT_TECH),GDS_FILES GDS_ALLOW_EMPTY))
 

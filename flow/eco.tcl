@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
+source flow/reroute.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
@@ -76,30 +77,7 @@ global_route -end_incremental
 # Nothing touched, nothing to route
 set violations 0
 if {[llength $touched] > 0} {
-  # The router can stop with DRT-1231 on a pin of an untouched net that has
-  # lost its access point. That net's wires are destroyed too and the router
-  # runs again, at most three times.
-  set last_pass [expr {$::env(ROUTE_PASSES) - 1}]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $last_pass -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} "$log\n$message"]
-    if {$attempt == 3 || [llength $pins] == 0} {
-      error "detailed route after the ECO: $message"
-    }
-    foreach {line instance pin} $pins {
-      set net [[[$block findInst $instance] findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "Pin $instance/$pin without access: net [$net getName] routed again"
-    }
-  }
-  set violations [drt::detailed_route_num_drvs]
+  set violations [reroute $block $reports/8_eco_drc.rpt $::env(ROUTE_PASSES)]
 }
 if {$violations > 0} {
   write_db $::env(BUILD)/8_eco_failed.odb

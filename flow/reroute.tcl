@@ -1,0 +1,80 @@
+# Incremental detailed route after an ECO. detailed_route alone rips up and
+# routes every net again in its first passes. Run in steps instead, the
+# router's first pass in rip-up mode 3 routes only the nets without a wire,
+# and each later pass in mode 0 works only in the windows that hold markers.
+# Every other net keeps its wire unless a marker lies beside it, and stays a
+# routed net that the router checks with every rule. Run eco_steps has the
+# trials behind these settings.
+set ROUTE_OFFSETS {-2 -4 -1 -3 -5 -6 0}
+
+# One router pass, with the window size, offset, maze passes, costs, marker
+# decay, rip-up mode and guide following that drt::step_dr takes
+proc route_step {args} {
+  set start [clock seconds]
+  utl::teeStringBegin
+  set failed [catch {drt::step_dr {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$message\n$log"
+  }
+  if {![regexp {Number of violations = ([0-9]+)} $log match markers]} {
+    error "router pass $args printed no marker count"
+  }
+  puts "Router pass $args: $markers markers, [expr {[clock seconds] - $start}] s"
+  return $markers
+}
+
+proc route_incremental {report passes} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -single_step_dr -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "$message\n$log"
+  }
+  set markers [route_step 7 0 3 8 0 8 1.0 3 1]
+  for {set pass 1} {$markers > 0 && $pass < $passes} {incr pass} {
+    set offset [lindex $::ROUTE_OFFSETS [expr {($pass - 1) % [llength $::ROUTE_OFFSETS]}]]
+    set markers [route_step 7 $offset 8 8 32 8 0.95 0 0]
+  }
+  drt::step_end
+  return [drt::detailed_route_num_drvs]
+}
+
+# Routes the nets without a wire and returns the markers left. The router
+# can stop with DRT-1231 on a pin of an untouched net that has lost its
+# access point. That net's wires are destroyed too and the route runs again,
+# at most three times.
+proc reroute {block report passes} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_incremental $report $passes} result]} {
+      set open_nets [unwired_nets $block]
+      if {[llength $open_nets] > 0} {
+        error "the route left [llength $open_nets] nets without a wire, first [lindex $open_nets 0]"
+      }
+      return $result
+    }
+    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "incremental detailed route: $result"
+    }
+    foreach {line instance pin} $pins {
+      set net [[[$block findInst $instance] findITerm $pin] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Pin $instance/$pin without access: net [$net getName] routed again"
+    }
+  }
+}
+
+# Signal nets of two pins or more without a wire
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lappend nets [$net getName]
+  }
+  return $nets
+}
