@@ -1,10 +1,9 @@
-# Incremental detailed route after an ECO. detailed_route alone rips up and
-# routes every net again in its first passes. Run in steps instead, the
-# router's first pass in rip-up mode 3 routes only the nets without a wire,
-# and each later pass in mode 0 works only in the windows that hold markers.
-# Every other net keeps its wire unless a marker lies beside it, and stays a
-# routed net that the router checks with every rule. Run eco_steps has the
-# trials behind these settings.
+# Incremental detailed route after an ECO. detailed_route's first two passes
+# go over the whole die, however small the change. Run in steps instead,
+# the router makes one pass over the whole die in rip-up mode 3 and then
+# passes in mode 0, which work only in the windows that hold markers. No net
+# is held, so the router checks every rule against every wire. Run
+# eco_steps has the trials behind these settings.
 set ROUTE_OFFSETS {-2 -4 -1 -3 -5 -6 0}
 
 # One router pass, with the window size, offset, maze passes, costs, marker
