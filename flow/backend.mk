@@ -158,3 +158,15 @@ ir-split-fails:
 	  $(IR_DIR)/VDD.tcl $(IR_SUPPLY) power $(BUILD)/reports/ir_split_low.rpt; \
 	  then echo "ir_split.py passed currents a tenth too low"; exit 1; fi
 	@echo "ir_split.py fails as it should on currents a tenth too low"
+
+# Nets whose wires an ECO changed. Reads two routed databases, so it is a
+# target of its own and no stage depends on it.
+WIRES_BEFORE ?= $(BUILD)/8_route.odb
+WIRES_AFTER ?= $(BUILD)/8_eco.odb
+
+.PHONY: wire-changes
+wire-changes:
+	@$(OPENROAD_PYTHON) scripts/wire_changes.py $(WIRES_BEFORE) $(WIRES_AFTER) $(BUILD)/reports/wire_changes.txt > $(BUILD)/reports/wire_changes.rpt 2>&1; \
+	  status=$$?; \
+	  grep -v ORD-0039 $(BUILD)/reports/wire_changes.rpt; \
+	  exit $$status
