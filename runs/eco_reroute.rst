@@ -83,7 +83,7 @@ Nets near the route kept as routed nets. ``flow/reroute.tcl`` was changed so tha
 
 The router's first pass routed the kept nets again too, since its first passes take up every routed net in each of its windows, and ended with 5,071 markers after 11.7 minutes. We stopped the stage in its second pass. For part of that time a second copy of the same stage ran in the same folder, started by a make target that depended on the final database (since changed), so the pass time is slower than the stage alone would give.
 
-Router steps of our own. ``detailed_route -single_step_dr`` prepares the router and ``drt::step_dr`` runs one pass with the window size, offset, costs and rip-up mode given. A scratch script took the wires off 21 nets of the ECO database (every 3,000th signal net) and ran one step in rip-up mode 3 and then steps in mode 0, with no net held. The first step took 12.7 minutes and left 196 markers, the second was at 60% after 7 minutes with 107 when we stopped it. Each step builds the router's windows over the whole die, and with every net a routed net one step costs as much as one of the whole-die passes, 10.4 minutes for the first in run ``release`` on twelve threads. Run ``eco_steps`` ran the same steps to the end on twelve threads: the later steps worked only where markers lay, and the route changed only the freed nets and those beside its markers, so the flow now routes that way.
+Router steps of our own. ``detailed_route -single_step_dr`` prepares the router and ``drt::step_dr`` runs one pass with the window size, offset, costs and rip-up mode given. A scratch script took the wires off 21 nets of the ECO database (every 3,000th signal net) and ran one step in rip-up mode 3 and then steps in mode 0, with no net held. The first step took 12.7 minutes and left 196 markers, the second was at 60% after 7 minutes with 107 when we stopped it. Each step builds the router's windows over the whole die, and with every net a routed net one step costs as much as one of the whole-die passes, 10.4 minutes for the first in run ``release`` on twelve threads. Run ``eco_steps`` ran the same steps to the end on twelve threads. The later steps worked only where markers lay, and the route changed only the freed nets and those beside its markers, so the flow now routes that way. That run also found that the router's own whole-die passes keep most wires too, and that the steps saved only 3.4 minutes on A and 0.8 on B.
 
 Held nets, routed nets at twice the spacing. Back to the held route of commit f20102d, the nets to route got a non-default rule of twice the spacing on every layer (``create_ndr -spacing *2``, ``assign_ndr``), 36 nm on M2, so that a new wire could not come within the 20 nm of the corner-spacing rule or the 31 nm of the end-of-line rules of a held shape. The router could not keep that spacing: its first pass ended with 6,594 markers after 7.9 minutes and its second with 6,472, and we stopped the stage. The router writes its marker report only at its end, so we did not see where the markers lay.
 
