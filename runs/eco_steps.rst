@@ -117,4 +117,4 @@ What failed or went unchecked
 
 Neither way routes the changed nets alone. The steps' first pass visits every window of the die, 516 s on A and 662 s on B, as long as the router's own first pass, and their second routes every window that holds a marker, which after the first pass lie all over the die. We found no router setting that starts from the changed nets alone without holding the others, and holding them fails sign-off (run ``eco_reroute``). The steps saved 3.4 minutes of the A stage and 0.8 of the B round, and changed the wires of 79 and 689 more nets than the router's own passes. That gain is small. They stay in the flow since both steppings are signed off with them, and going back to the router's own passes needs only the ECO scripts of commit bbba8e1.
 
-The wire comparison counts a net as changed when its wire entries differ, which a net taken up and laid again on the same path also does. The trial's comparison of entry counts, length and guides is coarser, so its 145 and this run's counts are not alike. No ``drt::check_drc`` was run on this run's databases; sign-off's routing, DRC and LVS checks passed on both. The DRC deck ran on 54 of the die's 266 windows in each sign-off, as sign-off draws them, and no other draw was run. The ``lock`` check had nothing to judge in the clone, which lies outside the project's folder. The detailed route took 44.0 minutes against run ``release``'s 57.0 with the same markers in every pass, and we did not find out why.
+The wire comparison counts a net as changed when its wire entries differ, which a net taken up and laid again on the same path also does. The trial's comparison of entry counts, length and guides is coarser, so its 145 and this run's counts are not alike. No ``drt::check_drc`` was run on this run's databases; sign-off's routing, DRC and LVS checks passed on both. The DRC deck ran on 54 of the die's 266 windows in each sign-off, as sign-off draws them. Two more draws on each layout, ``signoff run --only drc --seed 2`` and ``--seed 3`` with their own ``--out`` on six threads, passed in 351 and 383 s on A and in 385 and 359 s on B. The draws may overlap, so at most 162 windows of each layout have been checked. The ``lock`` check had nothing to judge in the clone, which lies outside the project's folder. The detailed route took 44.0 minutes against run ``release``'s 57.0 with the same markers in every pass, and we did not find out why.
