@@ -8,6 +8,7 @@ module commit_buffer
   import wattrelos_pkg::*;
 (
   input logic clock,
+  input logic scan_enable,
   input logic reset,
   input logic flush,
   output logic [SEQUENCE_BITS-1:0] tail,
@@ -240,6 +241,7 @@ module commit_buffer
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     commit_bank bank_instance (
       .clock(clock),
+      .scan_enable(scan_enable),
       .read_enable(read_enable[bank / 2]),
       .read_address(read_row[bank / 2]),
       .read_data(read_word[bank / 2][(bank % 2) * BANK_BITS +: BANK_BITS]),

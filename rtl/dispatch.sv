@@ -7,6 +7,7 @@ module dispatch
   import wattrelos_pkg::*;
 (
   input logic clock,
+  input logic scan_enable,
   input logic reset,
   input logic flush,
   input logic [1:0] front_end_valid,
@@ -519,9 +520,11 @@ module dispatch
 
   slice_table slices (
     .clock(clock),
+    .scan_enable(scan_enable),
     .reset(reset),
     .sweep_request(sweep_request),
     .sweep_busy(sweep_busy),
+    .lookup_present(skid_valid),
     .lookup_request(d1_advance),
     .lookup_valid(d1_slot_valid),
     .lookup_pc({d1_pc[1][31:2], d1_pc[0][31:2]}),

@@ -2,15 +2,18 @@
 // in this bank, and compares the word it read with the looked-up tag in the next cycle, next to the macro.
 // A lookup takes the bank from a write unless both carry the same PC, in which case the write takes it and the
 // lookup is reported as marked. Of two writes the older goes first. The clearing sweep overrides everything.
+// The macro's clock runs only in a cycle with the sweep, a training write or a D1 lookup candidate in this bank.
 module slice_bank
   import wattrelos_pkg::*;
 #(
   parameter logic [3:0] BANK = 4'd0
 ) (
   input logic clock,
+  input logic scan_enable,
   input logic sweep_active,
   input logic [5:0] sweep_row,
   input logic lookup_request,
+  input logic [1:0] lookup_candidate,
   input logic [1:0] lookup_valid,
   input logic [1:0][29:0] lookup_pc,
   input logic [1:0] write_valid,
@@ -25,12 +28,14 @@ module slice_bank
 
   // Requests for this bank
   logic [1:0] lookup_here;
+  logic [1:0] candidate_here;
   logic [1:0] write_here;
   logic lookup_any;
   logic [1:0] write_same;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_request
     assign lookup_here[slot] = lookup_valid[slot] & (lookup_pc[slot][3:0] == BANK);
+    assign candidate_here[slot] = lookup_candidate[slot] & (lookup_pc[slot][3:0] == BANK);
     assign write_here[slot] = write_valid[slot] & (write_pc[slot][3:0] == BANK);
   end
 
@@ -83,11 +88,19 @@ module slice_bank
     end
   end
 
+  // Clock enable. It is taken from the same flops as the chip enable, without D1's advance and the arbitration,
+  // so it is set in every cycle of an access and in a few cycles without one.
+  logic clock_enable;
+
+  assign clock_enable = sweep_active | (|write_here) | (|candidate_here);
+
   // Word: valid bit, tag PC[31:12], seven zero bits
   assign write_data = sweep_active ? 28'd0 : {7'd0, written_pc[29:10], 1'b1};
 
   sram_64x28 macro (
     .clock(clock),
+    .clock_enable(clock_enable),
+    .test_enable(scan_enable),
     .chip_enable(chip_enable),
     .write_enable(write_enable),
     .address(address),

@@ -7,9 +7,11 @@ module slice_table
   import wattrelos_pkg::*;
 (
   input logic clock,
+  input logic scan_enable,
   input logic reset,
   input logic sweep_request,
   output logic sweep_busy,
+  input logic lookup_present,
   input logic lookup_request,
   input logic [1:0] lookup_valid,
   input logic [1:0][29:0] lookup_pc,
@@ -57,11 +59,13 @@ module slice_table
     write_pc_q <= train_pc;
   end
 
-  // Requests as the banks see them
+  // Requests as the banks see them. A candidate is a lookup of the pair that D1 holds, whether or not it advances.
+  logic [1:0] lookup_candidate;
   logic [1:0] lookup_active;
   logic [1:0] write_active;
   logic [1:0][1:0] same_pc;
 
+  assign lookup_candidate = lookup_valid & {2{lookup_present}};
   assign lookup_active[0] = lookup_request & lookup_valid[0] & ~sweep_active;
   assign lookup_active[1] = lookup_request & lookup_valid[1] & ~sweep_active & (lookup_pc[1][3:0] != lookup_pc[0][3:0]);
   assign write_active = write_valid_q & {2{~sweep_active}};
@@ -83,9 +87,11 @@ module slice_table
       .BANK(4'(bank))
     ) bank_instance (
       .clock(clock),
+      .scan_enable(scan_enable),
       .sweep_active(sweep_active),
       .sweep_row(sweep_row),
       .lookup_request(lookup_request),
+      .lookup_candidate(lookup_candidate),
       .lookup_valid(lookup_active),
       .lookup_pc(lookup_pc),
       .write_valid(write_active),

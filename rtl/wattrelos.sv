@@ -150,6 +150,7 @@ module wattrelos
   // Dispatch
   dispatch front (
     .clock(clk),
+    .scan_enable(scan_en),
     .reset(core_reset),
     .flush(flush),
     .front_end_valid(fe_valid),
@@ -612,6 +613,7 @@ module wattrelos
 
   commit_buffer commit (
     .clock(clk),
+    .scan_enable(scan_en),
     .reset(core_reset),
     .flush(flush),
     .tail(commit_tail),
