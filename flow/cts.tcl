@@ -9,19 +9,49 @@ set_dont_use $::env(DONT_USE)
 set_cell_padding
 set block [ord::get_db_block]
 
-# Macros off the clock net. The tree builder would give them a macro tree of
-# their own, clocked far from their flops, so they join the register tree
-# once it is built.
+# Macro clocks, found through their gates. Each Liberty clock pin of a macro
+# is driven by a clock gate of its own on clk. The gates come off the clock
+# net, since the builder would give them a macro tree of their own, clocked
+# far from their flops, and join the register tree once it is built. Each
+# becomes a MACRO_GATE beside its pin.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+set macro_gate_master [[ord::get_db] findMaster $::env(MACRO_GATE)]
+set macro_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set clock_pin_names [lsort -unique [lmap pin [get_lib_pins -filter "is_clock==1" [$master getName]/*] {get_name $pin}]]
+  if {[llength $clock_pin_names] == 0} {
+    error "[$master getName] has no Liberty clock pin"
+  }
+  foreach pin_name $clock_pin_names {
+    set iterm [$inst findITerm $pin_name]
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL"} {
+      error "[$inst getName]/$pin_name is unconnected"
+    }
+    set driver [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] ne $clock_net} {
+      error "[$gate getName] clocks [$inst getName]/$pin_name from [[$gate_clock getNet] getName], not from clk"
+    }
+    if {[llength [$gated_net getITerms]] != 2} {
+      error "[$gate getName] drives more than [$inst getName]/$pin_name"
+    }
+    $gate_clock disconnect
+    $gate swapMaster $macro_gate_master
+    $gate setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+    $gate setPlacementStatus PLACED
+    lappend macro_gates [list $gate $iterm]
   }
 }
-puts "Disconnected [llength $macro_pins] macro clock pins"
+puts "Took [llength $macro_gates] macro clock gates off clk"
 
 # Trees on M5 wire, of LVT BUFx12. Dummy loads would leave buffers that
 # drive nothing. The builder's default clusters gave 1,412 buffers for
@@ -233,38 +263,117 @@ while {[llength $nets] > 0} {
 }
 puts "Found [llength $leaves] ungated leaf buffers on clk"
 
-# Each macro gets a leaf buffer of its own, beside its clock pins and fed
-# like the nearest leaf buffer. Hung on that leaf's net, the macros slowed
-# its edges past the clock slew limit.
-set macro_buffers [dict create]
-foreach pin $macro_pins {
-  lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  if {![dict exists $macro_buffers $inst_name]} {
-    set best {}
-    set best_distance {}
-    foreach leaf $leaves {
-      lassign $leaf leaf_buffer leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best_distance eq {} || $distance < $best_distance} {
-        set best $leaf_buffer
-        set best_distance $distance
-      }
+# Arrival at each macro clock pin as release 1.0 clocked it, with a BUFx12
+# of its own beside its pins, fed like the nearest leaf buffer, and no gate.
+# That arrival is each gate's target below.
+proc nearest_leaf {leaves x y} {
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
     }
-    set name "clkbuf_macro_[dict size $macro_buffers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "clknet_macro_[dict size $macro_buffers]"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set macro_buffers $inst_name $net
-    puts [format "%s fed like %s, %.1f um away" $inst_name [$best getName] [ord::dbu_to_microns $best_distance]]
   }
-  $iterm connect [dict get $macro_buffers $inst_name]
+  return $best
 }
+
+proc pin_arrivals {iterm} {
+  set pin [sta::db_pin_to_sta $iterm]
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set reference_buffers {}
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set leaf [nearest_leaf $leaves $x $y]
+  set index [llength $reference_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_reference_$index"]
+  set net [odb::dbNet_create $block "clknet_reference_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lappend reference_buffers [list $buffer $net $gated_net $leaf]
+}
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set targets {}
+foreach entry $macro_gates reference $reference_buffers {
+  lassign $entry gate iterm
+  lassign $reference buffer net gated_net
+  lappend targets [pin_arrivals $iterm]
+  $iterm disconnect
+  $iterm connect $gated_net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Each gate fed early by its own delay. A gate straight on the nearest leaf's
+# input net stands in for release 1.0's BUFx12; each level up the tree feeds
+# it one buffer earlier. Every gate is tried at each level, and keeps the
+# level whose arrivals at SS and FF come nearest its target.
+set feeds {}
+foreach reference $reference_buffers {
+  set net [[[lindex $reference 3] findITerm A] getNet]
+  set levels [list $net]
+  for {set level 1} {$level < $::env(MACRO_GATE_LEVELS)} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend levels $net
+  }
+  lappend feeds $levels
+}
+set trials {}
+for {set level 0} {$level < $::env(MACRO_GATE_LEVELS)} {incr level} {
+  foreach entry $macro_gates levels $feeds {
+    set gate_clock [[lindex $entry 0] findITerm CLK]
+    if {[$gate_clock getNet] ne "NULL"} {
+      $gate_clock disconnect
+    }
+    $gate_clock connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach entry $macro_gates {
+    lappend arrivals [pin_arrivals [lindex $entry 1]]
+  }
+  lappend trials $arrivals
+}
+set macro_report {}
+set index 0
+foreach entry $macro_gates levels $feeds target $targets {
+  lassign $entry gate iterm
+  lassign $target target_slow target_fast
+  set best_level 0
+  set best_error {}
+  for {set level 0} {$level < [llength $levels]} {incr level} {
+    lassign [lindex $trials $level $index] slow fast
+    set error [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
+    if {$best_error eq {} || $error < $best_error} {
+      set best_level $level
+      set best_error $error
+    }
+  }
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect [lindex $levels $best_level]
+  lappend macro_report [list $iterm $gate $best_level $target_slow $target_fast]
+  incr index
+}
+puts "Fed [llength $macro_gates] macro clock gates"
 
 # Timing with the built tree. The port budgets follow the mean clock
 # arrival, so the constraints are read again once the tree exists.
@@ -309,6 +418,40 @@ report_clock_skew -setup -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_latency -scenes slow -digits 1 >> $reports/5_cts_clock.rpt
 report_clock_latency -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
+
+# Macro clock pins against their targets, with the worst hold slack at the
+# macro's inputs at FF and the worst setup slack through its read data at SS
+set channel [open $reports/5_cts_macro_clocks.rpt w]
+puts $channel [format "%-52s %-5s %6s %6s %6s %6s %8s %8s" pin level target final target final hold setup]
+puts $channel [format "%-52s %-5s %6s %6s %6s %6s %8s %8s" "" "" SS SS FF FF inputs "read data"]
+foreach entry $macro_report {
+  lassign $entry iterm gate level target_slow target_fast
+  lassign [pin_arrivals $iterm] slow fast
+  set inst [$iterm getInst]
+  set hold {}
+  set setup {}
+  foreach other [$inst getITerms] {
+    if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [sta::db_pin_to_sta $other]
+    if {[$other isOutputSignal]} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 1e6} {
+        lappend setup $slack
+      }
+    } elseif {$other ne $iterm} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < 1e6} {
+        lappend hold $slack
+      }
+    }
+  }
+  puts $channel [format "%-52s %-5d %6.1f %6.1f %6.1f %6.1f %8.1f %8.1f" \
+    "[$inst getName]/[[$iterm getMTerm] getName]" $level $target_slow $slow $target_fast $fast \
+    [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::min {*}$setup]]
+}
+close $channel
 
 # Worst slew at a register's clock pin over both corners, against sign-off's
 # clock slew limit
