@@ -123,7 +123,7 @@ bench:
 early: $(EARLY_DATABASE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DATABASE)
 
-ci: bench global-place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails
+ci: bench global-place early check-floorplan check-floorplan-fails check-four-state check-four-state-fails check-slvt check-slvt-fails check-gate-mutants check-gate-mutants-fails
 
 # Layout pictures of the placed and the final design
 image: $(BUILD)/4_place.odb flow/image.tcl

@@ -68,8 +68,8 @@ repair_timing -setup -setup_margin $target -skip_pin_swap -skip_gate_cloning -sk
   -skip_vt_swap -skip_crit_vt_swap
 step_done "setup sizing and buffering"
 
-# Hold at FF with the HB delay cells. The A database misses hold by
-# 0.3 ps on three register-file write paths.
+# Hold at FF with the HB delay cells, up to ECO_HOLD_MARGIN_PS. The
+# swaps and sizes above can take hold slack from paths that A meets.
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $::env(HOLD_CELLS)

@@ -6,7 +6,7 @@ SCAN_DATABASE ?= $(BUILD)/6_scan.odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SLVT_DATABASE ?= $(EARLY_DATABASE)
 
-.PHONY: check-four-state check-four-state-fails check-scan check-scan-fails check-slvt check-slvt-fails
+.PHONY: check-gate-mutants check-gate-mutants-fails check-four-state check-four-state-fails check-scan check-scan-fails check-slvt check-slvt-fails
 
 # No control output unknown after reset, on the RTL and on a netlist, the
 # synthesized one unless the sign-off target names the final one
@@ -60,3 +60,19 @@ check-slvt-fails: $(SLVT_DATABASE)
 	@echo "check-slvt fails as it should on both bad inputs"
 
 .DEFAULT_GOAL := $(default_goal)
+
+# Both slice-table clock enable mutants stop on the wrapper's assertion
+check-gate-mutants:
+	bash scripts/check_gate_mutants.sh $(CHECKS)/gate_mutants
+
+# The gate mutant check must fail on a copy of the RTL whose assertion always holds
+GATE_BAD := $(CHECKS)/tests/gate_always_true
+check-gate-mutants-fails:
+	@rm -rf $(GATE_BAD)
+	@mkdir -p $(GATE_BAD)
+	cp -r design.json rtl sim tb tests scripts $(GATE_BAD)/
+	sed -i 's/assert (!chip_enable || clock_enable || test_enable)/assert (!chip_enable || clock_enable || test_enable || chip_enable)/' $(GATE_BAD)/rtl/sram_64x28.sv
+	@if (cd $(GATE_BAD) && bash scripts/check_gate_mutants.sh out) > $(GATE_BAD).check 2>&1; \
+	  then cat $(GATE_BAD).check; echo "check-gate-mutants passed an assertion that always holds"; exit 1; fi
+	@grep "^FAIL gate mutants: mutant no_write ran to the end" $(GATE_BAD).check
+	@echo "check-gate-mutants fails as it should on an assertion that always holds"

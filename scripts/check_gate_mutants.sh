@@ -25,8 +25,8 @@ sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))
   || fail "design.json unreadable"
 enable_line='  assign clock_enable = sweep_active | (|write_here) | (|candidate_here);'
 grep -qxF "$enable_line" rtl/slice_bank.sv || fail "rtl/slice_bank.sv has no line '$enable_line'"
-assertion_count=$(grep -c "assert (!chip_enable || clock_enable || test_enable)" rtl/sram_64x28.sv)
-[ "$assertion_count" -eq 1 ] || fail "rtl/sram_64x28.sv holds $assertion_count copies of the assertion, not 1"
+assertion_count=$(grep -cE "^ +assert \(" rtl/sram_64x28.sv)
+[ "$assertion_count" -eq 1 ] || fail "rtl/sram_64x28.sv holds $assertion_count assertions, not 1"
 
 # Variant: NAME, enable line, whether the assertion stays
 run_variant() {
@@ -71,22 +71,23 @@ PYTHON
   echo $? > "$folder/status"
 }
 
-# Released enable, and the two mutants
+# Released enable, then the two mutants, each judged as soon as it has run
 run_variant released "$enable_line" with pointer_chase
-run_variant no_write '  assign clock_enable = sweep_active | (|candidate_here);' with pointer_chase
-run_variant no_sweep '  assign clock_enable = (|write_here) | (|candidate_here);' with pointer_chase
-run_variant no_write_bench '  assign clock_enable = sweep_active | (|candidate_here);' without pointer_chase
-run_variant no_sweep_bench '  assign clock_enable = (|write_here) | (|candidate_here);' without pointer_chase
-
-# Verdict
 [ "$(cat "$out/released/status")" -eq 0 ] && grep -q "^BENCH PASS" "$out/released/run.log" \
   || fail "the released enable did not pass, see $out/released/run.log"
 echo "released enable: BENCH PASS"
+
+run_variant no_write '  assign clock_enable = sweep_active | (|candidate_here);' with pointer_chase
+run_variant no_sweep '  assign clock_enable = (|write_here) | (|candidate_here);' with pointer_chase
 for name in no_write no_sweep; do
   [ "$(cat "$out/$name/status")" -ne 0 ] || fail "mutant $name ran to the end, see $out/$name/run.log"
   grep -m1 "access without a clock edge" "$out/$name/run.log" \
     || fail "mutant $name stopped, but not on the assertion, see $out/$name/run.log"
 done
+
+# Bench alone, printed and not judged
+run_variant no_write_bench '  assign clock_enable = sweep_active | (|candidate_here);' without pointer_chase
+run_variant no_sweep_bench '  assign clock_enable = (|write_here) | (|candidate_here);' without pointer_chase
 for name in no_write_bench no_sweep_bench; do
   if [ "$(cat "$out/$name/status")" -eq 0 ] && grep -q "^BENCH PASS" "$out/$name/run.log"; then
     echo "$name: the bench alone passes this mutant"
