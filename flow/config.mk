@@ -29,9 +29,11 @@ SYNTH_LOAD_FF := 3.9
 SYNTH_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 SYNTH_TIE_LOW := TIELOx1_ASAP7_75t_L L
 
-# Floorplan
-CORE_UTILIZATION := 0.48
-CORE_ASPECT := 1.4
+# Floorplan. The core is release 1.0's, which its netlist's 48% starting
+# utilization at 1.4:1 gave. It stays fixed, so that later netlists keep the
+# outline, pins, macro places and grid.
+CORE_WIDTH := 182.736
+CORE_HEIGHT := 130.68
 CORE_MARGIN := 2.16
 RING_INSET := 4.0
 MACRO_HALO := 2.0

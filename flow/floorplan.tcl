@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flops for scan flops"
 
-# Core from the netlist's area, cells and macros, at the starting utilization
+# Cell and macro area, for the starting utilization
 set area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -55,15 +55,19 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $cell_area}]
   }
 }
-set core_area [expr {$area / $::env(CORE_UTILIZATION)}]
 
-# Width a multiple of two sites and height of two rows, so that the centre
-# lies on the placement grid
+# Fixed core, a multiple of two sites wide and two rows high, so that the
+# centre lies on the placement grid
 set site_width 0.054
 set row_height 0.270
-set width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set width [expr {2 * $site_width * round($width / (2 * $site_width))}]
-set height [expr {2 * $row_height * round($core_area / $width / (2 * $row_height))}]
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+foreach {size step} [list $width [expr {2 * $site_width}] $height [expr {2 * $row_height}]] {
+  set steps [expr {$size / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core size $size um is not a multiple of $step um"
+  }
+}
 set margin $::env(CORE_MARGIN)
 set core_right [expr {$margin + $width}]
 set core_top [expr {$margin + $height}]
@@ -71,7 +75,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
   -core_area [list $margin $margin $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "Core %.3f x %.3f um, cells and macros %.1f um2, macros %.1f um2" $width $height $area $macro_area]
+puts [format "Core %.3f x %.3f um, cells and macros %.1f um2 (%.2f%%), macros %.1f um2" $width $height $area [expr {100 * $area / ($width * $height)}] $macro_area]
 
 # Slice-table banks in a ring a few microns inside the core edge, in bank
 # order clockwise from the north-west corner. Pins are on the M4 west edge,

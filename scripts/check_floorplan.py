@@ -76,10 +76,6 @@ def cell_area(block, inst):
 
 
 def check_settings(settings, top_layer):
-    check("setting CORE_UTILIZATION", float(settings.get("CORE_UTILIZATION", "nan")) == UTILIZATION,
-          settings.get("CORE_UTILIZATION", "missing"))
-    check("setting CORE_ASPECT", float(settings.get("CORE_ASPECT", "nan")) == ASPECT,
-          settings.get("CORE_ASPECT", "missing"))
     check("setting KEEPOUT_SIZE", float(settings.get("KEEPOUT_SIZE", "nan")) == KEEPOUT_UM,
           settings.get("KEEPOUT_SIZE", "missing"))
     for key in ["SIGNAL_LAYERS", "CLOCK_LAYERS"]:
