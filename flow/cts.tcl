@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 # is driven by a clock gate of its own on clk. The gates come off the clock
 # net, since the builder would give them a macro tree of their own, clocked
 # far from their flops, and join the register tree once it is built. Each
-# becomes a MACRO_GATE beside its pin.
+# becomes a strong gate beside its pin.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_gate_master [[ord::get_db] findMaster $::env(MACRO_GATE)]
+set macro_gate_master [[ord::get_db] findMaster [lindex $::env(MACRO_GATE_CELLS) 0]]
 set macro_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -280,8 +280,17 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "timing has no pin $name"
+  }
+  return $pin
+}
+
 proc pin_arrivals {iterm} {
-  set pin [sta::db_pin_to_sta $iterm]
+  set pin [sta_pin $iterm]
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
@@ -318,32 +327,24 @@ foreach entry $macro_gates reference $reference_buffers {
   odb::dbNet_destroy $net
 }
 
-# Each gate fed early by its own delay. A gate straight on the nearest leaf's
-# input net stands in for release 1.0's BUFx12; each level up the tree feeds
-# it one buffer earlier. Every gate is tried at each level, and keeps the
-# level whose arrivals at SS and FF come nearest its target.
-set feeds {}
-foreach reference $reference_buffers {
-  set net [[[lindex $reference 3] findITerm A] getNet]
-  set levels [list $net]
-  for {set level 1} {$level < $::env(MACRO_GATE_LEVELS)} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend levels $net
-  }
-  lappend feeds $levels
+# Each gate on the nearest leaf's input net, where release 1.0's BUFx12 hung.
+# Feeding a gate from higher in the tree hung long wires on the trunk and
+# slowed every flop below it (the first trial of this script), so the gate's
+# own delay is matched instead: every gate is tried as each cell of
+# MACRO_GATE_CELLS, and keeps the one whose arrivals at SS and FF come
+# nearest its target.
+foreach entry $macro_gates reference $reference_buffers {
+  set gate_clock [[lindex $entry 0] findITerm CLK]
+  $gate_clock connect [[[lindex $reference 3] findITerm A] getNet]
 }
 set trials {}
-for {set level 0} {$level < $::env(MACRO_GATE_LEVELS)} {incr level} {
-  foreach entry $macro_gates levels $feeds {
-    set gate_clock [[lindex $entry 0] findITerm CLK]
-    if {[$gate_clock getNet] ne "NULL"} {
-      $gate_clock disconnect
-    }
-    $gate_clock connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+foreach cell $::env(MACRO_GATE_CELLS) {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no master $cell in MACRO_GATE_CELLS"
+  }
+  foreach entry $macro_gates {
+    [lindex $entry 0] swapMaster $master
   }
   estimate_parasitics -placement
   set arrivals {}
@@ -354,23 +355,24 @@ for {set level 0} {$level < $::env(MACRO_GATE_LEVELS)} {incr level} {
 }
 set macro_report {}
 set index 0
-foreach entry $macro_gates levels $feeds target $targets {
+foreach entry $macro_gates target $targets {
   lassign $entry gate iterm
   lassign $target target_slow target_fast
-  set best_level 0
+  set best_cell {}
   set best_error {}
-  for {set level 0} {$level < [llength $levels]} {incr level} {
-    lassign [lindex $trials $level $index] slow fast
+  set tried {}
+  foreach cell $::env(MACRO_GATE_CELLS) arrivals $trials {
+    lassign [lindex $arrivals $index] slow fast
+    lappend tried [format "%s %.1f/%.1f" $cell $slow $fast]
     set error [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
     if {$best_error eq {} || $error < $best_error} {
-      set best_level $level
+      set best_cell $cell
       set best_error $error
     }
   }
-  set gate_clock [$gate findITerm CLK]
-  $gate_clock disconnect
-  $gate_clock connect [lindex $levels $best_level]
-  lappend macro_report [list $iterm $gate $best_level $target_slow $target_fast]
+  $gate swapMaster [[ord::get_db] findMaster $best_cell]
+  puts [format "%s target %.1f/%.1f ps, tried %s" [$gate getName] $target_slow $target_fast [join $tried ", "]]
+  lappend macro_report [list $iterm $gate $best_cell $target_slow $target_fast]
   incr index
 }
 puts "Fed [llength $macro_gates] macro clock gates"
@@ -422,10 +424,10 @@ report_clock_latency -scenes fast -digits 1 >> $reports/5_cts_clock.rpt
 # Macro clock pins against their targets, with the worst hold slack at the
 # macro's inputs at FF and the worst setup slack through its read data at SS
 set channel [open $reports/5_cts_macro_clocks.rpt w]
-puts $channel [format "%-52s %-5s %6s %6s %6s %6s %8s %8s" pin level target final target final hold setup]
-puts $channel [format "%-52s %-5s %6s %6s %6s %6s %8s %8s" "" "" SS SS FF FF inputs "read data"]
+puts $channel [format "%-58s %-22s %6s %6s %6s %6s %8s %8s" pin gate target final target final hold setup]
+puts $channel [format "%-58s %-22s %6s %6s %6s %6s %8s %8s" "" "" SS SS FF FF inputs "read data"]
 foreach entry $macro_report {
-  lassign $entry iterm gate level target_slow target_fast
+  lassign $entry iterm gate cell target_slow target_fast
   lassign [pin_arrivals $iterm] slow fast
   set inst [$iterm getInst]
   set hold {}
@@ -434,7 +436,7 @@ foreach entry $macro_report {
     if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
-    set pin [sta::db_pin_to_sta $other]
+    set pin [sta_pin $other]
     if {[$other isOutputSignal]} {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && $slack < 1e6} {
@@ -447,8 +449,8 @@ foreach entry $macro_report {
       }
     }
   }
-  puts $channel [format "%-52s %-5d %6.1f %6.1f %6.1f %6.1f %8.1f %8.1f" \
-    "[$inst getName]/[[$iterm getMTerm] getName]" $level $target_slow $slow $target_fast $fast \
+  puts $channel [format "%-58s %-22s %6.1f %6.1f %6.1f %6.1f %8.1f %8.1f" \
+    "[$inst getName]/[[$iterm getMTerm] getName]" $cell $target_slow $slow $target_fast $fast \
     [tcl::mathfunc::min {*}$hold] [tcl::mathfunc::min {*}$setup]]
 }
 close $channel
