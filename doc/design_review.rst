@@ -1,11 +1,13 @@
 Wattrelos-ISU design review
 ===========================
 
-The plan was reviewed before any design work, against the requirements and the plan alone. Concrete cases were worked through it step by step in three passes, one for ordinary operation, one for limits, errors and mode changes, and one that recomputed the budgets. Only faults that could be shown with a failing case were kept. The eleven findings below were each checked against the plan, and the plan now carries every fix. No fix eases a requirement.
+The plan was reviewed before any design work, against the requirements and the plan alone. Concrete cases were worked through it step by step in three passes, one for ordinary operation, one for limits, errors and mode changes, and one that recomputed the budgets. Only faults that could be shown with a failing case were kept. The eleven findings of the first table were each checked against the plan, and the plan now carries every fix. No fix eases a requirement.
 
 A second reading of the plan and the requirements, made while the interface and the specification were written, found five more cases. They are in the second table. All five change the design, and each is held as a fix to the plan. The fixes now stand in the specification and the interface document.
 
-Every case here was found by reasoning over the plan. The last column of both tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run (``signoff run signoff/wattrelos.toml --only design,bench``) passes all twelve runs on the RTL of commit f9cc6e5 with ``PHYS_REGS`` at 46, and its coverage and mutant figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check. The floorplan check passes on the global-route database (run ``backend_full``), and the power-grid check has no result yet, because the layout has not been finished.
+The plan for release 1.1, which puts a clock gate on each macro clock pin, was reviewed in the same way, and the third table holds cases 17 to 19, which are findings 12 to 14 of that review. Their fixes stand in the specification.
+
+Every case here was found by reasoning over the plan. The last column of the first two tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run passes on the release 1.1 RTL, and its figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check, and both passed on the final databases of release 1.0 (run ``release``). The last column of the third table names the checks and records that cover each case. The layout of release 1.1 has not been built yet, so cases 18 and 19 have no result.
 
 Findings of the review
 ----------------------
@@ -68,7 +70,7 @@ Findings of the review
      - The ring cannot face every slice-table bank's pins to the centre. ``fakeram7_64x28`` has every pin on its west edge on M4, and R90 would turn its M4 supply stripes parallel to the M5 straps.
      - medium
      - Only R0 and MY are used. The side banks face the centre, and the north and south banks face the vertical centre line.
-     - ``make check-floorplan`` (macro orientation), which ``make check-floorplan-fails`` requires to fail on a bank turned R90, and the sign-off power-grid check. The floorplan check passes on the global-route database of run ``backend_full``; the grid check has no result on a finished layout yet.
+     - ``make check-floorplan`` (macro orientation), which ``make check-floorplan-fails`` requires to fail on a bank turned R90, and the sign-off power-grid check. Both pass on the final databases of release 1.0 (run ``release``).
    * - 11
      - A ready output stays high in the first cycle of a reset, so a transfer is accepted and lost.
      - high
@@ -112,5 +114,33 @@ Cases from the second reading
      - high
      - ``fe_ready`` is low in every cycle with ``fe_trap_valid`` or ``fe_redirect_valid`` high, and the front end offers only the new path from the next cycle.
      - ``test=mispredict_trap``, with old-path pairs taken in the cycle before a trap shows, and every run for ``fe_ready`` low beside ``fe_redirect_valid`` and ``fe_trap_valid``. Passes.
+
+Review of the release 1.1 plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A clock enable taken from the pair in D2 opens the wrong cycle. A load at 0x1040 in D2 in cycle t trains its producer at 0x101C, in bank 7. The write reaches bank 7 from the registered write slots in cycle t+1, when the gate that opened for cycle t is closed again. The write is lost while the training counter still counts it, and the slice never grows.
+     - high
+     - Each gate's enable is computed in the access cycle from the flops that drive the bank's own enables, and is exact or a superset of the access in that cycle. Each wrapper asserts that every access has its clock.
+     - ``test=pointer_chase``, whose training counts are compared with the model, the wrapper assertions in every bench run, and ``make check-gate-mutants``. The released enable passes, and the mutants without the write term and without the sweep term both stop on the assertion. With the assertion removed, the bench catches the first and passes the second, a weakness given in the test plan of the specification.
+   * - 18
+     - The gate's delay lands on the paths launched from a bank's read data, and a tree script that looks only on the clock port's net finds no macro pin behind the gates. A small ICG driving a 25 fF macro clock pin adds, by estimate, about 100 ps at SS.
+     - high
+     - The tree stage finds each macro pin through its gate, makes the gate an ICGx4 beside its macro, and feeds it early enough that the pin's clock arrives as in release 1.0 at SS and FF. The hold of the macros' inputs and the paths from their read data are read before routing.
+     - The tree stage's report ``5_cts_macro_clocks.rpt`` and the release 1.1 run record, which give the figures. Neither exists yet.
+   * - 19
+     - Changing the RTL in place moves the base that the B stepping's 5% and its frozen clock tree are measured against, and release 1.0 could no longer be rebuilt from the working tree.
+     - high
+     - Release 1.1 is a new netlist revision with its own RTL freeze at commit 51c3a4d. Its B stepping is an ECO of the release 1.1 A database, within 5% of its instances and equivalent to its netlist. Release 1.0 stays buildable from its own commit, which the README names.
+     - The ``make signoff`` run of release 1.1 and its B round log. Neither has run yet.
 
 Later changes to the architecture get the same review, and their cases are added here.

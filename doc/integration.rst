@@ -3,7 +3,18 @@ Wattrelos-ISU integration notes
 
 This note is for the team that places the block in the chip. It says what we hand over for each stepping, how the views are made, and what the top must provide at the block's pins. The ports themselves, their encodings and their cycle-level behaviour are in the interface document.
 
-The block comes in two steppings with one netlist function, one outline and one pin plan. The A stepping runs the core clock at 1.25 ns (800 MHz). The B stepping is the A database brought to 1.20 ns (833 MHz) by a timing ECO that swaps, sizes and buffers cells only, so its abstract is the A stepping's and either can be placed in the same slot.
+In each release the block comes in two steppings with one netlist function, one outline and one pin plan. The A stepping runs the core clock at 1.25 ns (800 MHz). The B stepping is the A database brought to 1.20 ns (833 MHz) by a timing ECO that swaps, sizes and buffers cells only, so its abstract is the A stepping's and either can be placed in the same slot.
+
+Release 1.1
+-----------
+
+Release 1.1 puts a clock gate on each clock pin of the block's memory macros, 24 in all, so that a bank's clock runs only in the cycles in which the bank may be accessed. The ports and their behaviour are unchanged, and each interface keeps its edge.
+
+``scan_en`` opens these gates as it opens every other clock gate in the block, so in scan shift every bank is clocked on every edge, as in release 1.0.
+
+The block's power changes, since the slice-table banks were clocked in every cycle and are accessed in few of them. The run record ``power_split`` splits release 1.0's power by part, from run ``eco_steps``, and the release 1.1 run records give release 1.1's power and static drop.
+
+Release 1.1 keeps release 1.0's outline, pins, macro places and grid, so its abstract has the same shape and pins. Its views are written by the same targets into the same folders, as told under Views. Release 1.0 is rebuilt from its own commit, which the README names.
 
 Views
 -----
@@ -92,7 +103,7 @@ Outline and supplies
 
 The die is 187.056 by 135.0 um. Signals use M1 to M7 only. The block's grid has M1 and M2 rails, M5 and M6 straps, M8 straps at a 5.4 um pitch and M9 straps at a 21.6 um pitch, with the supply pins ``VDD`` and ``VSS`` on the M9 straps. The grid also leaves pin shapes on M8 where its straps meet the west and east edges. The top may route over the block on M8 and M9 between the straps, which the abstract gives as obstructions.
 
-The specification allows 3% static drop per rail from the top's bumps to the cells. Our sign-off measures the block's own part, fed at the M9 straps, which we read as this level's share. Run ``release`` measured 1.69% on VDD and 1.48% on VSS on the A stepping and 1.75% and 1.53% on the B stepping, at the typical corner. That leaves the top at least 1.2% on VDD and 1.4% on VSS for its own grid and bumps.
+The specification allows 3% static drop per rail from the top's bumps to the cells. Our sign-off measures the block's own part, fed at the M9 straps, which we read as this level's share. For release 1.0, run ``release`` measured 1.69% on VDD and 1.48% on VSS on the A stepping and 1.75% and 1.53% on the B stepping, at the typical corner. That leaves the top at least 1.2% on VDD and 1.4% on VSS for its own grid and bumps.
 
 Scan
 ----

@@ -193,6 +193,14 @@ These are the plan's estimates, with which buffering, the clock tree and scan we
 Memories
 --------
 
+The block has 20 macros, 16 slice-table banks and four commit-buffer banks. From release 1.1 each macro clock pin has a clock gate of its own inside the macro's wrapper, 24 gates in all: one on the ``clk`` pin of each slice-table bank, and one on each of the ``rclk`` and ``wclk`` pins of each commit-buffer bank.
+
+The reason is power. The macros' Liberty charges a clock pin on every edge, whether or not the bank is accessed. In release 1.0, which clocked every macro pin in every cycle, those pins took 51.648 of the 78.126 mW that the ``test=workload`` run drew at the A stepping and the typical corner, while a slice-table bank had its chip enable set in only 14.0% of the cycles on average (run ``eco_steps``, split by part in the record ``power_split`` in runs/). That record puts the saving from gating every pin at no more than 30.874 mW, nearly all of it in the slice table. It also notes that this share of the power comes from the fake macros' Liberty, which charges each edge and no access, so it describes the model rather than a real SRAM.
+
+A gate's enable is set in every cycle in which its bank is accessed, and it may be set in a few cycles more. A bank whose clock is stopped sees no edge, and that leaves its contents and its read data just as an edge with the chip enable low would leave them. So the bank's own chip, read and write enables still decide every access, unchanged from release 1.0, and the gate only keeps from the pin the edges that would do nothing. The gate samples its enable during the cycle and passes the edge that ends it, the edge at which the bank takes that cycle's access. The enable must therefore be computed in the access cycle itself, from the flops that drive the bank's own enables. An enable taken from a decision of an earlier stage opens the edge of the wrong cycle (case 17 of the design review).
+
+Each wrapper asserts at every edge of ``clk`` that an access has its clock enabled, or the test enable set. ``sram_64x28`` holds one assertion, on the chip enable, and ``regfile_32x46`` two, on the read and on the write enable. They run in every bench run, and synthesis drops them, so a gate-level run sees a wrong enable only through the bench's own checks.
+
 Slice table
 ~~~~~~~~~~~
 
@@ -226,6 +234,8 @@ Training candidates come from the producer table, which holds, for each of ``x1`
 
 The macros have no reset, so the valid bits are cleared by a sweep. It starts when a core reset ends and on a COMMAND write, and it writes one row of every bank invalid each cycle, so the whole table in 64 cycles. During the sweep lookups miss, and training writes are dropped without being counted. The front-end port keeps accepting, and the instructions dispatched meanwhile are steered as unmarked.
 
+A bank's clock gate is enabled in a cycle in which the sweep runs, in which a registered training write falls in the bank, or in which the pair in D1 has a valid slot whose PC falls in the bank. We call such a slot a lookup candidate, and it counts whether or not the pair leaves D1 in that cycle. The chip enable asks more. A lookup takes the bank only when the pair advances and no sweep runs, slot 1 only when slot 0 is in another bank, and a write only when it wins the arbitration above. The clock enable leaves out the advance, which depends on whether D2 stalls, and the arbitration, and it comes from the same flops as the chip enable in the same cycle, so it is set whenever the chip enable is. For example, while D2 holds its pair, the pair in D1 keeps its banks' gates open with their chip enables low. Every bank, clocked or not, then keeps the word that it read for the pair in D2, which the compare still uses.
+
 Commit buffer
 ~~~~~~~~~~~~~
 
@@ -253,6 +263,8 @@ The commit buffer has 64 entries in four ``fakeregfile_32x46`` macros, each behi
 Entries are allocated in order, so a pair always takes one even and one odd entry. Dispatch writes at most one entry of each parity a cycle and commit reads one of each, so every bank sees at most one write and one read a cycle. The banks hold the fields that are fixed at dispatch: the PC, ``rd``, the new and old physical registers and the kind of instruction. Commit reads the head a cycle ahead of need and never uses a word read in the cycle in which it was written, so we don't depend on the macro's read-during-write behaviour.
 
 Everything that changes after dispatch is kept in flip-flops: the done, fault and mispredict flags of every entry, and one register for the cause and value of the oldest fault. These are written at completion by the ALUs, the address pipe and write port 3 in the same cycle, which the macros' single write port could not take. Fault and mispredict marks are registered once before they reach their flags, so those flags are set a cycle after completion. In the cycle between, retire reads the registered marks of the two head entries directly, so a mispredicted branch still retires in its W cycle. There is no register for a mispredict target, because the redirect leaves from X and commit needs no target.
+
+A bank's read gate is enabled by exactly the bank's read enable, and its write gate by exactly its write enable. On full-rate code dispatch writes and commit reads in nearly every cycle, so these gates save little there, and they pay when the core stalls (record ``power_split``).
 
 The kit ships no simulation model that matches the Liberty of either macro, so we keep our own in sim/macros for the testbench.
 
@@ -315,7 +327,7 @@ Clocks and scan
      - Use
    * - ``clk``
      - 1.25 ns
-     - Core clock, function mode. One tree from the west edge, with the 20 macros hung on the register tree rather than on a tree of their own
+     - Core clock, function mode. One tree from the west edge, with the macro clock gates hung on the register tree rather than on a tree of their own
    * - ``axi_clk``
      - 2.5 ns
      - AXI4-Lite clock, function mode. A small tree on the west side
@@ -325,14 +337,16 @@ Clocks and scan
 
 ``axi_clk`` is half the core clock and synchronous to it, and the chip delivers the rising edges of both aligned at our pins. There are no asynchronous domains in function mode, so we put no synchronizers between the two clocks. Every path between them is timed as an ordinary synchronous path, over one core period, and we take no multicycle or false path between them. The AXI ports are timed against ``axi_clk`` itself, the clock that drives them at the boundary.
 
-Clock gates sit behind the ``clock_gate`` wrapper on the register-file rows, the queue entries and the event counters. Each has its test enable on ``scan_en``, so every gate is open during shift.
+Clock gates sit behind the ``clock_gate`` wrapper on the register-file rows, the queue entries, the event counters and the macro clock pins. Each has its test enable on ``scan_en``, so every gate is open during shift, and shift clocks every bank on every edge, as release 1.0 did. Synthesis in a CI dry run of commit 912e35c, whose RTL is release 1.1's, gave 110 clock gates, one for each register-file row, queue entry and counter and one for each macro clock pin.
+
+A macro clock gate adds its own delay between the tree and the macro pin, and that delay lands on every path launched from the bank's read data (case 18 of the design review). The clock-tree stage therefore treats the macro clock gates apart. It finds each macro clock pin by the Liberty clock pin of the macro and follows it back to its gate, and it takes the gates off ``clk`` before the tree is built, so that the builder does not give them a tree of their own. Each gate is placed beside its macro pin. For each pin the stage measures the arrival that release 1.0 gave it, with a BUFx12 fed as the nearest leaf buffer is, and takes that as the pin's target. It then feeds each gate from the input net of that leaf buffer, where release 1.0's BUFx12 hung, and gives it the cell of ``MACRO_GATE_CELLS`` that brings the pin nearest its target at both SS and FF. Feeding a gate from one or two tree levels higher was tried first and dropped, since the gates' long wires on the trunk slowed every flop below it. The stage reports every pin's target and arrival with the hold of the macros' inputs and the setup of the paths from their read data, before routing. The release 1.1 run records in runs/ give these figures. The stage has not yet run on the release 1.1 netlist.
 
 Every flip-flop is scanned. There are eight chains, 0 to 6 on ``clk`` and 7 on ``axi_clk``, so no chain changes clock and none needs a lockup latch. They are stitched by location after placement. Until then the scan ports stand in the RTL with ``scan_out`` tied low.
 
 Floorplan
 ---------
 
-The outline is a landscape rectangle with an aspect ratio of 1.4:1 at 48% starting utilization. The floorplan stage of the flow sizes it from the area of the synthesized netlist, cells and macros together, so the outline follows the RTL until the netlist freezes. Each interface has its own edge, facing its neighbour.
+The outline is a landscape rectangle with an aspect ratio of 1.4:1 at 48% starting utilization. Release 1.0's netlist gave a core of 182.736 by 130.68 um at that utilization, and the floorplan stage now keeps that core fixed, so that a later netlist keeps release 1.0's outline, pins, macro places and grid. The floorplan check still holds the starting utilization to 48%. Each interface has its own edge, facing its neighbour.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +520,8 @@ The B stepping
 
 The netlist freezes at 800 MHz for the A stepping. The B stepping starts from the routed A database and reaches 833 MHz, a period of 1.20 ns, in timing ECO rounds. Each round is a script that swaps threshold voltages, resizes and buffers, and none moves the outline, the pins, the macros, the grid or the clock tree. The rounds together add, resize or move at most 5% of the instances. Each round is proved equivalent to the frozen netlist, signed off with the B configuration and logged with WNS, TNS and the instances it touched.
 
+Each release freezes a netlist of its own (case 19 of the design review). Release 1.1 freezes the RTL of commit 51c3a4d, and its B stepping is an ECO of the release 1.1 A database, held to 5% of that database's instances and proved equivalent to its netlist. Release 1.0 is still built from its own commit.
+
 Test plan
 ---------
 
@@ -552,7 +568,7 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - ``test=random +seed=11``
      - 300 generated instructions of every kind, with traps of every cause and random back-pressure. The second half runs at a far page.
 
-The sign-off bench run, ``signoff run signoff/wattrelos.toml --only design,bench``, passes all twelve runs on the RTL of commit f9cc6e5 with ``PHYS_REGS`` at 46. ``signoff run signoff/wattrelos.toml --only coverage,mutants`` on the same bench gives the coverage and mutant figures.
+The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,coverage,mutants``, passes all 16 bench items on the release 1.1 RTL of commit 51c3a4d with ``PHYS_REGS`` at 46, and gives the figures below. The mutants that survive are those that survived on release 1.0's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +583,7 @@ The sign-off bench run, ``signoff run signoff/wattrelos.toml --only design,bench
      - 3 cycles
      - at most 5 cycles
    * - Lines and branches covered
-     - 100%
+     - 900 of 900 lines, 345 of 345 branches
      - 90%
    * - Mutants caught over all modules
      - 29 of 30
@@ -582,6 +598,8 @@ Only the latency run prints ``issue_latency``, so ``bench_issue_latency`` and ``
 * Forcing the clock-gate enable of counter 0 on. This is equivalent, since with no event the counter only adds zero.
 * Reloading the counter snapshot in every AXI cycle. It shows only past 2\ :sup:`32` events, which no short run reaches.
 
-The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Sign-off's gate-level simulation ran every bench run on the synthesized netlist and on the netlist of the clock-tree database, from three random starts and from all ones, and all 24 passed (run ``backend_full``). It has not yet run on the routed netlist.
+The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Sign-off's gate-level simulation ran every bench run on the synthesized netlist and on the netlist of the clock-tree database, from three random starts and from all ones, and all 24 passed (run ``backend_full``). It has not yet run on the routed netlist, nor on any netlist of release 1.1.
+
+The clock-gate mutant check, ``make check-gate-mutants``, builds the bench in Verilator on copies of the RTL and runs ``test=pointer_chase`` with three slice-table clock enables: the released one, one without the training-write term and one without the sweep term. The released enable passes, and both mutants stop on the assertion in ``sram_64x28``. The check then runs both mutants again with the assertion removed, and prints what the bench's own checks make of them without judging it. Without the write term, a lost training write is still counted, so the slice never grows, and the bench fails at checkpoint 1 with 90 bypass dispatches and 90 training writes against the model's 150 and 30. Without the sweep term, the bench passes. This is a weakness of the bench: no check of ``test=pointer_chase`` sees a sweep that leaves the table as it was, and only the assertion catches that mutant, so a gate-level run of that test would not. The other runs were not tried on it. ``make check-gate-mutants-fails`` runs the check on a copy whose assertion always holds and requires it to fail, and it does, on the write mutant, which runs to the end.
 
 The floorplan check, ``make check-floorplan``, holds the placed design, or any later one, to the outline's aspect and starting utilization, the keep-out, the pin sides, the macro orientations, the scan chains and their clocks, the signal wiring on M1 to M7 and the supply straps and pins on M8 and M9. ``make check-floorplan-fails`` requires it to fail on a bank turned R90, on a signal wire moved to M8 and on a missing database, and ``make check-floorplan-scan-fails`` on a chain whose end gate is tied high instead of to ``scan_en``. The scan shift simulation, ``make check-scan``, shifts a pattern through every chain of a stitched database. Timing, the power grid and IR drop are sign-off checks on the layout, and their results go into runs/ with the layout figures.
