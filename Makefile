@@ -132,6 +132,12 @@ image: $(BUILD)/4_place.odb flow/image.tcl
 image-final: $(BUILD)/9_final.odb flow/image.tcl
 	IMAGE_STAGE=9_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
+# Macro clock pins at global route against their targets and tree arrivals
+.PHONY: macro-clocks
+macro-clocks: $(BUILD)/7_groute.odb scripts/macro_clocks.tcl
+	$(OPENROAD) scripts/macro_clocks.tcl > $(BUILD)/logs/macro_clocks.log 2>&1 || { tail -n 20 $(BUILD)/logs/macro_clocks.log; exit 1; }
+	cat $(BUILD)/reports/7_groute_macro_clocks.rpt
+
 include flow/backend.mk
 include flow/views.mk
 include flow/stepping_b.mk
