@@ -1,0 +1,55 @@
+tree_1_1: macro clock gates in the clock tree
+=============================================
+
+Release 1.1 puts a clock gate in front of each of the 24 macro clock pins. Release 1.0 hung each macro pin on the register tree through a BUFx12 of its own beside the pin, fed from the input net of the nearest leaf buffer. The gate now sits where that buffer sat, and its delay lands on every path launched from the bank's read data. The tree stage (``flow/cts.tcl``) finds each macro clock pin by the macro's Liberty clock pin, follows it back to its gate, takes the gate off ``clk`` before the builder runs, and places it beside the pin. Once the tree is built, it measures each pin's target, the arrival that release 1.0's BUFx12 would give it on this tree, by hanging such a buffer on the pin for one timing update. Each gate is then fed and sized to meet that target at SS and FF.
+
+The targets are release 1.0's way of clocking the pin measured on the release 1.1 tree and placement, not the arrivals of release 1.0's own database. That database was on a machine that has since been replaced, and it was not rebuilt.
+
+First attempt: feeding from higher levels
+-----------------------------------------
+
+The first version put every gate as an ICGx4 on the leaf's input net or one or two buffer levels above it, and kept the level nearest the target. It ran on a trial placement of the 1.1 netlist whose core was 0.108 um wider than release 1.0's, before the floorplan was fixed to release 1.0's outline. A buffer level is about 60 ps at SS, so no level came near enough. Five gates took the second level up, whose nets are driven from the trunk up to 100 um away, and their wires slowed every flop below that trunk buffer. The gates on the leaf nets were then up to 73 ps late.
+
+Second attempt: the leaf net and a choice of cells
+--------------------------------------------------
+
+Every gate now hangs on the leaf's input net, where release 1.0's BUFx12 hung, and takes one of four cells, ``MACRO_GATE_CELLS`` (ICGx4 and ICGx8DC, each in LVT and SLVT). Each cell is tried with every gate made that cell, and each gate keeps the cell whose arrivals come nearest its target at SS and FF. On the same trial placement every pin came within 6 ps at SS and 4 ps at FF of its target.
+
+================================== ==================== ==================== =========================
+Trial placement, tree stage        Levels, ICGx4        Leaf net, four cells Release run ``release_1_1``
+================================== ==================== ==================== =========================
+Worst pin against target, SS       +72.8 ps, -56.5 ps   +6.0 ps, -3.1 ps     +20.8 ps, -6.4 ps
+Worst pin against target, FF       +33.4 ps, -28.1 ps   +2.2 ps, -3.9 ps     +11.8 ps, -5.9 ps
+Setup WNS at SS, before repair     -122.1 ps            -98.8 ps             -190.1 ps
+Hold WNS at FF, before repair      -54.9 ps             -42.8 ps             -50.2 ps
+Worst clock slew at a register     64.4 ps (bank 0 clk) 55.9 ps              58.6 ps
+================================== ==================== ==================== =========================
+
+The release run placed the design on the fixed outline, so its placement differs from the trial's. Its tree stage took 6.6 minutes, and its worst pins are the read and write pins of commit-buffer banks 1 and 2, 19 to 21 ps late at SS. The trials had put ICGx4 SLVT there 5 ps late. Those four gates share the leaf input net ``clknet_4_7_0_clk_regs`` with four more macro gates and 13 leaf buffers, up to 50 um from its driver. In the trial with every gate an ICGx4 SLVT, the other gates on that net were ICGx4 too. In the final choice three of them are ICGx8DC SLVT, whose larger clock input slows the whole net. A second pass, with every other gate's cell held, would see that. It was not added, since the release run had started, and the paths around these pins meet their limits at global route (below).
+
+From ``reports/5_cts_macro_clocks.rpt`` of run ``release_1_1``, the worst pins::
+
+    pin                                                        gate                   target  final target  final     hold    setup
+                                                                                          SS     SS     FF     FF   inputs read data
+    commit.gen_bank\[1\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      414.5  434.6  224.3  235.4    -38.7    563.6
+    commit.gen_bank\[2\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      412.5  433.3  222.7  234.5    -45.1    -22.6
+    front.slices.gen_bank\[2\].bank_instance.macro.macro/clk   ICGx8DC_ASAP7_75t_SL    410.5  413.1  221.0  225.2     -8.2   -128.8
+    front.slices.gen_bank\[8\].bank_instance.macro.macro/clk   ICGx8DC_ASAP7_75t_L     383.9  377.5  205.3  199.4     92.1    -50.5
+
+Hold and setup at the tree are before any repair. The scan stage then repairs both, ending at +4.0 ps setup at SS and +5.5 ps hold at FF with 1,647 hold cells, against 1,053 in run ``closure_leaves`` of release 1.0.
+
+At global route
+---------------
+
+``make macro-clocks`` makes the global routes again on ``7_groute.odb`` and reports each pin beside its target and tree arrival. Every arrival rises with the routed wires, the flops' too, so the route column is not compared with the target. What matters is the slack around the macros. From run ``release_1_1``, the smallest hold slack at any macro input is +9.5 ps at FF (slice-table bank 15) and the smallest setup slack through any bank's read data +52.9 ps at SS (commit-buffer bank 2)::
+
+    commit.gen_bank\[1\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      414.5  434.6  464.6  224.3  235.4  258.0     28.8    527.3
+    commit.gen_bank\[2\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      412.5  433.3  462.9  222.7  234.5  256.7     22.2     52.9
+    front.slices.gen_bank\[15\].bank_instance.macro.macro/clk  ICGx8DC_ASAP7_75t_L     392.7  392.7  401.0  206.4  203.7  208.0      9.5    140.5
+
+The stage itself ended with setup at +41.9 ps at SS and hold at +10.1 ps at FF, no overflow and 41.16% of the tracks, where release 1.0 had +37.9 ps, +5.7 ps and 40.54% (run ``closure_leaves``).
+
+What was not done
+-----------------
+
+Release 1.0's own arrivals were not read, as said above. The route column of ``make macro-clocks`` comes from routes made again without the global-route stage's extra adjustments over pin-dense bins. The 590 more hold cells than release 1.0 were not traced to their paths. The setup WNS before repair at the tree, -190.1 ps in the release run against -98.8 ps on the trial placement, was not traced either.
