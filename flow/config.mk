@@ -38,6 +38,10 @@ CORE_MARGIN := 2.16
 RING_INSET := 4.0
 MACRO_HALO := 2.0
 KEEPOUT_SIZE := 12.0
+# Rows stop this far short of the keep-out's west and east edges. A buffer
+# abutting its west edge left an M2 spacing marker to the obstruction that
+# the router had not cleared after 19 passes (run release_1_1).
+KEEPOUT_ROW_GAP := 0.216
 TAP_CELL := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE := 25
 PIN_LAYER_HORIZONTAL := M4

@@ -165,8 +165,10 @@ foreach layer_name {M1 M2 M3 M4} {
 
 # Rows are cut at the keep-out, so that neither taps nor rails enter it. A
 # row whose edge lies on the keep-out's edge is cut too, because its rail
-# there could not reach the straps through the obstructions.
+# there could not reach the straps through the obstructions. On the west and
+# east sides the rows stop KEEPOUT_ROW_GAP short of it.
 set rail_margin [ord::microns_to_dbu 0.1]
+set row_gap [ord::microns_to_dbu $::env(KEEPOUT_ROW_GAP)]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_x1 [$box xMin]
@@ -183,8 +185,8 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set orient [$row getOrient]
   set step [$site getWidth]
-  set west_sites [expr {($keepout_x1 - $row_x1) / $step}]
-  set east_x1 [expr {$row_x1 + $step * int(ceil(double($keepout_x2 - $row_x1) / $step))}]
+  set west_sites [expr {($keepout_x1 - $row_gap - $row_x1) / $step}]
+  set east_x1 [expr {$row_x1 + $step * int(ceil(double($keepout_x2 + $row_gap - $row_x1) / $step))}]
   set east_sites [expr {($row_x2 - $east_x1) / $step}]
   odb::dbRow_destroy $row
   if {$west_sites > 0} {
