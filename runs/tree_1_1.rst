@@ -15,41 +15,39 @@ Second attempt: the leaf net and a choice of cells
 
 Every gate now hangs on the leaf's input net, where release 1.0's BUFx12 hung, and takes one of four cells, ``MACRO_GATE_CELLS`` (ICGx4 and ICGx8DC, each in LVT and SLVT). Each cell is tried with every gate made that cell, and each gate keeps the cell whose arrivals come nearest its target at SS and FF. On the same trial placement every pin came within 6 ps at SS and 4 ps at FF of its target.
 
-================================== ==================== ==================== =========================
-Trial placement, tree stage        Levels, ICGx4        Leaf net, four cells Release run ``release_1_1``
-================================== ==================== ==================== =========================
-Worst pin against target, SS       +72.8 ps, -56.5 ps   +6.0 ps, -3.1 ps     +20.8 ps, -6.4 ps
-Worst pin against target, FF       +33.4 ps, -28.1 ps   +2.2 ps, -3.9 ps     +11.8 ps, -5.9 ps
-Setup WNS at SS, before repair     -122.1 ps            -98.8 ps             -190.1 ps
-Hold WNS at FF, before repair      -54.9 ps             -42.8 ps             -50.2 ps
-Worst clock slew at a register     64.4 ps (bank 0 clk) 55.9 ps              58.6 ps
-================================== ==================== ==================== =========================
+The first try of run ``release_1_1`` placed the design on release 1.0's outline and was stopped in detailed routing (see runs/release_1_1.rst). Its tree was 21 ps late at SS at the read and write pins of commit-buffer banks 1 and 2, where the trials had put ICGx4 SLVT 5 ps late. Those four gates shared the leaf input net ``clknet_4_7_0_clk_regs`` with four more macro gates and 13 leaf buffers, up to 50 um from its driver. In the trial with every gate an ICGx4 SLVT, the other gates on that net were ICGx4 too, while in the final choice three of them were ICGx8DC SLVT, whose larger clock input slowed the whole net. A second pass, with every other gate's cell held, would see that. It was not added, since the release run had started. The second try, on rows cut back from the keep-out, placed the cells a little differently, and there every gate came within 6.2 ps.
 
-The release run placed the design on the fixed outline, so its placement differs from the trial's. Its tree stage took 6.6 minutes, and its worst pins are the read and write pins of commit-buffer banks 1 and 2, 19 to 21 ps late at SS. The trials had put ICGx4 SLVT there 5 ps late. Those four gates share the leaf input net ``clknet_4_7_0_clk_regs`` with four more macro gates and 13 leaf buffers, up to 50 um from its driver. In the trial with every gate an ICGx4 SLVT, the other gates on that net were ICGx4 too. In the final choice three of them are ICGx8DC SLVT, whose larger clock input slows the whole net. A second pass, with every other gate's cell held, would see that. It was not added, since the release run had started, and the paths around these pins meet their limits at global route (below).
+================================== ==================== ==================== ==================== ====================
+Tree stage                         Trial, levels        Trial, four cells    First try            ``release_1_1``
+================================== ==================== ==================== ==================== ====================
+Worst pin against target, SS       +72.8 ps, -56.5 ps   +6.0 ps, -3.1 ps     +20.8 ps, -6.4 ps    +6.2 ps, -3.9 ps
+Worst pin against target, FF       +33.4 ps, -28.1 ps   +2.2 ps, -3.9 ps     +11.8 ps, -5.9 ps    +4.1 ps, -4.2 ps
+Setup WNS at SS, before repair     -122.1 ps            -98.8 ps             -190.1 ps            -147.1 ps
+Hold WNS at FF, before repair      -54.9 ps             -42.8 ps             -50.2 ps             -34.7 ps
+Worst clock slew at a register     64.4 ps (bank 0)     55.9 ps              58.6 ps              55.7 ps (bank 14)
+================================== ==================== ==================== ==================== ====================
 
-From ``reports/5_cts_macro_clocks.rpt`` of run ``release_1_1``, the worst pins::
+From ``reports/5_cts_macro_clocks.rpt`` of run ``release_1_1``, whose tree stage took 7.4 minutes, the pins furthest from their targets::
 
     pin                                                        gate                   target  final target  final     hold    setup
                                                                                           SS     SS     FF     FF   inputs read data
-    commit.gen_bank\[1\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      414.5  434.6  224.3  235.4    -38.7    563.6
-    commit.gen_bank\[2\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      412.5  433.3  222.7  234.5    -45.1    -22.6
-    front.slices.gen_bank\[2\].bank_instance.macro.macro/clk   ICGx8DC_ASAP7_75t_SL    410.5  413.1  221.0  225.2     -8.2   -128.8
-    front.slices.gen_bank\[8\].bank_instance.macro.macro/clk   ICGx8DC_ASAP7_75t_L     383.9  377.5  205.3  199.4     92.1    -50.5
+    commit.gen_bank\[1\].bank_instance.macro.macro/rclk        ICGx8DC_ASAP7_75t_SL    425.2  431.4  224.4  228.5    -12.6    571.9
+    front.slices.gen_bank\[14\].bank_instance.macro.macro/clk  ICGx4_ASAP7_75t_SL      417.7  423.6  219.7  223.4      5.6    -27.4
+    front.slices.gen_bank\[9\].bank_instance.macro.macro/clk   ICGx8DC_ASAP7_75t_L     405.5  401.6  215.4  211.5     64.5      2.7
 
-Hold and setup at the tree are before any repair. The scan stage then repairs both, ending at +4.0 ps setup at SS and +5.5 ps hold at FF with 1,647 hold cells, against 1,053 in run ``closure_leaves`` of release 1.0.
+Hold and setup at the tree are before any repair. The scan stage then repairs both, ending at +11.9 ps setup at SS and +7.8 ps hold at FF with 1,170 hold cells, against 1,053 in run ``closure_leaves`` of release 1.0.
 
 At global route
 ---------------
 
-``make macro-clocks`` makes the global routes again on ``7_groute.odb`` and reports each pin beside its target and tree arrival. Every arrival rises with the routed wires, the flops' too, so the route column is not compared with the target. What matters is the slack around the macros. From run ``release_1_1``, the smallest hold slack at any macro input is +9.5 ps at FF (slice-table bank 15) and the smallest setup slack through any bank's read data +52.9 ps at SS (commit-buffer bank 2)::
+``make macro-clocks`` makes the global routes again on ``7_groute.odb`` and reports each pin beside its target and tree arrival. Every arrival rises with the routed wires, the flops' too, so the route column is not compared with the target. What matters is the slack around the macros. In run ``release_1_1`` the smallest hold slack at any macro input is +7.8 ps at FF (commit-buffer bank 2) and the smallest setup slack through any bank's read data +47.5 ps at SS (slice-table bank 3)::
 
-    commit.gen_bank\[1\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      414.5  434.6  464.6  224.3  235.4  258.0     28.8    527.3
-    commit.gen_bank\[2\].bank_instance.macro.macro/rclk        ICGx4_ASAP7_75t_SL      412.5  433.3  462.9  222.7  234.5  256.7     22.2     52.9
-    front.slices.gen_bank\[15\].bank_instance.macro.macro/clk  ICGx8DC_ASAP7_75t_L     392.7  392.7  401.0  206.4  203.7  208.0      9.5    140.5
+    commit.gen_bank\[2\].bank_instance.macro.macro/rclk        ICGx8DC_ASAP7_75t_SL    419.2  420.2  443.8  221.3  220.3  237.9      7.8    133.4
+    front.slices.gen_bank\[3\].bank_instance.macro.macro/clk   ICGx4_ASAP7_75t_SL      421.0  426.7  434.1  222.8  225.1  228.6     27.4     47.5
 
-The stage itself ended with setup at +41.9 ps at SS and hold at +10.1 ps at FF, no overflow and 41.16% of the tracks, where release 1.0 had +37.9 ps, +5.7 ps and 40.54% (run ``closure_leaves``).
+The stage itself ended with setup at +5.6 ps at SS and hold at +10.1 ps at FF, no overflow and 40.80% of the tracks, where release 1.0 had +37.9 ps, +5.7 ps and 40.54% (run ``closure_leaves``). Before its repair it read -55.5 ps of setup.
 
 What was not done
 -----------------
 
-Release 1.0's own arrivals were not read, as said above. The route column of ``make macro-clocks`` comes from routes made again without the global-route stage's extra adjustments over pin-dense bins. The 590 more hold cells than release 1.0 were not traced to their paths. The setup WNS before repair at the tree, -190.1 ps in the release run against -98.8 ps on the trial placement, was not traced either.
+Release 1.0's own arrivals were not read, as said above. The route column of ``make macro-clocks`` comes from routes made again without the global-route stage's extra adjustments over pin-dense bins. The paths behind the lower setup slack at global route, +5.6 ps against release 1.0's +37.9 ps, were not read before detailed routing started, nor the 117 more hold cells than release 1.0.
