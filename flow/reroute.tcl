@@ -52,7 +52,9 @@ proc reroute {block report passes} {
       }
       return $result
     }
-    set pins [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result]
+    # The router names the pin in one of two forms
+    set pins [concat [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result] \
+      [regexp -all -inline {Pin ([^ ]+)/([^ /]+) does not have access point} $result]]
     if {$attempt == 3 || [llength $pins] == 0} {
       error "incremental detailed route: $result"
     }
