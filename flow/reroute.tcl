@@ -30,12 +30,20 @@ proc route_incremental {report passes} {
   if {$failed} {
     error "$message\n$log"
   }
-  set markers [route_step 7 0 3 8 0 8 1.0 3 1]
-  for {set pass 1} {$markers > 0 && $pass < $passes} {incr pass} {
-    set offset [lindex $::ROUTE_OFFSETS [expr {($pass - 1) % [llength $::ROUTE_OFFSETS]}]]
-    set markers [route_step 7 $offset 8 8 32 8 0.95 0 0]
-  }
+  # A pass that stops still ends the router's steps, so that a retry starts
+  # afresh. Without that, the retry after DRT-1231 in run release_1_1 kept
+  # 374 markers through 62 passes that did no work.
+  set failed [catch {
+    set markers [route_step 7 0 3 8 0 8 1.0 3 1]
+    for {set pass 1} {$markers > 0 && $pass < $passes} {incr pass} {
+      set offset [lindex $::ROUTE_OFFSETS [expr {($pass - 1) % [llength $::ROUTE_OFFSETS]}]]
+      set markers [route_step 7 $offset 8 8 32 8 0.95 0 0]
+    }
+  } message]
   drt::step_end
+  if {$failed} {
+    error $message
+  }
   return [drt::detailed_route_num_drvs]
 }
 

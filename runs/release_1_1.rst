@@ -1,0 +1,15 @@
+release_1_1: release 1.1 built and signed off in the project's checkout
+=======================================================================
+
+This run builds release 1.1 in the project's own checkout, with ``build`` linked to an empty folder, so that sign-off's ``lock`` check is judged. The command is::
+
+    make signoff THREADS=12 SIGNOFF_FLAGS=--record
+
+It builds the A stepping to its GDS, runs our own checks on it, builds the B stepping by ECO round 1, runs our own checks on that, and signs off both configurations. Nothing else ran on the machine beside it except the short reports named below, on three threads.
+
+Two stops on the way
+--------------------
+
+The first try started at commit b0a4476. Its detailed routing cleared every marker but one by its sixth pass, an M2 spacing between net ``net9554`` and the keep-out's obstruction at (93.515, 74.592) um. The net's buffer ``place9585``, a BUFx6f, abutted the keep-out's west edge, and its pin access left the wire 13 nm from the obstruction. After 19 passes the marker was still there, and the stage would have run on to its 64-pass limit and failed, so we stopped the run. Commit 508b706 stops the rows 0.216 um (``KEEPOUT_ROW_GAP``) short of the keep-out on its west and east sides, and the second try started at commit 8ab4147 from an empty build folder again. No cell of its placement lies within 0.216 um of the keep-out.
+
+The second try's detailed routing ended with no marker, but the A ECO stage stopped on DRT-1231, a pin without access point, on the scan-enable pins of two flops whose nets the ECO had not touched. The stage already destroys such a net's wires and routes again, but it looked for the router's old message form and found no pin. Commit c15b955 reads the present form as well. ``make signoff`` was then run again with the same flags in the same build folder, and since the stamps follow content, it redid the ECO stage and everything after it and kept the earlier stages. The figures below come from those two commands.
