@@ -14,7 +14,7 @@ The first try started at commit b0a4476. Its detailed routing cleared every mark
 
 The second try's detailed routing ended with no marker, but the A ECO stage stopped on DRT-1231, a pin without access point, on the scan-enable pins of two flops whose nets the ECO had not touched. The stage already destroys such a net's wires and routes again, but it looked for the router's old message form and found no pin. Commit c15b955 reads the present form as well. ``make signoff`` was then run again with the same flags in the same build folder, and since the stamps follow content, it redid the ECO stage and everything after it and kept the earlier stages. The figures below come from those two commands.
 
-With the access retry working, the ECO stage routed the two scan-enable nets again, but its router then kept 374 markers, spread over clock, data and supply nets, through 62 passes that took 0 to 1 s each, and the stage failed. The first attempt had stopped inside a router pass, so the router's steps were never ended, and the retry ran on that stale state. Commit fed6696 ends the steps whenever a pass stops. A third ``make signoff`` with the same flags then redid the ECO stage and everything after it.
+With the access retry working, the ECO stage routed the two scan-enable nets again, but its router then kept 374 markers, spread over clock, data and supply nets, through 62 passes that took 0 to 1 s each, and the stage failed. The first attempt had stopped inside a router pass, so the router's steps were never ended, and the retry ran on that stale state. Commit fed6696 ends the steps whenever a pass stops. A third ``make signoff`` with the same flags redid the ECO stage. It met the same DRT-1231 on the same two pins, destroyed their nets' wires, and routed again, but that pass ended at 936 markers and the router stopped with DRT-0206, a connectivity error, on nets such as ``net9282`` at the new hold buffer ``hold14791``. A second detailed route in the same session after a stopped one is not usable, whether or not the steps are ended. The next fix is to write the database with those nets' wires destroyed and route it in a new process. That was not done in this session, so the ECO stage, the B stepping, the views, our own checks on the final databases and both sign-offs of release 1.1 have not run.
 
 The A stepping to routing
 -------------------------
