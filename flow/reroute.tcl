@@ -50,9 +50,21 @@ proc route_incremental {report passes} {
 # Routes the nets without a wire and returns the markers left. The router
 # can stop with DRT-1231 on a pin of an untouched net that has lost its
 # access point. That net's wires are destroyed too and the route runs again,
-# at most three times.
+# at most three times. A stopped pass leaves part-routed wires on the nets it
+# was routing, which the next route takes as done (DRT-0206 in run
+# release_1_1), so every net of the first list loses its wires again as well.
 proc reroute {block report passes} {
+  set nets [unwired_nets $block]
   for {set attempt 1} {1} {incr attempt} {
+    # Pin access runs afresh over every cell. With the access points that the
+    # main route stored, the router stopped with DRT-1231 on two untouched
+    # scan-enable pins in run release_1_1.
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+
     if {![catch {route_incremental $report $passes} result]} {
       set open_nets [unwired_nets $block]
       if {[llength $open_nets] > 0} {
@@ -60,6 +72,7 @@ proc reroute {block report passes} {
       }
       return $result
     }
+
     # The router names the pin in one of two forms
     set pins [concat [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result] \
       [regexp -all -inline {Pin ([^ ]+)/([^ /]+) does not have access point} $result]]
@@ -68,11 +81,17 @@ proc reroute {block report passes} {
     }
     foreach {line instance pin} $pins {
       set net [[[$block findInst $instance] findITerm $pin] getNet]
+      lappend nets [$net getName]
+      puts "Pin $instance/$pin without access: net [$net getName] routed again"
+    }
+    set nets [lsort -unique $nets]
+    foreach name $nets {
+      set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "Pin $instance/$pin without access: net [$net getName] routed again"
     }
+    puts "Attempt [expr {$attempt + 1}]: [llength $nets] nets routed afresh"
   }
 }
 
