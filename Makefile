@@ -39,6 +39,23 @@ define run
 	  || { tail -n 40 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef
 
+# A stage whose router stops on a pin without access point lists that pin's
+# net and ends with status 3 (flow/reroute.tcl). It then runs again from its
+# input, at most three times in all, and each attempt's log is kept.
+define run_retry
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1): $(BUILD)/logs/$(1).log"
+	@rm -f $(3)
+	@for attempt in 1 2 3; do \
+	  /usr/bin/time -v -o $(BUILD)/logs/$(1).time $(2) > $(BUILD)/logs/$(1).log 2>&1; \
+	  status=$$?; \
+	  cp $(BUILD)/logs/$(1).log $(BUILD)/logs/$(1)_attempt$$attempt.log; \
+	  [ $$status -eq 3 ] || break; \
+	  echo "$(1): attempt $$attempt stopped on a pin without access point, $$(wc -l < $(3)) nets listed in $(3)"; \
+	done; \
+	[ $$status -eq 0 ] || { tail -n 40 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
+endef
+
 # A stage is redone when the content of its inputs changes, not their dates,
 # since a new checkout gives every file a new date. Each stage depends on a
 # stamp of its files' checksums and its settings' values, which is rewritten

@@ -128,7 +128,7 @@ if {!$::env(ECO_ROUTE)} {
 
 set violations 0
 if {[llength $rerouted] > 0} {
-  set violations [reroute $block $reports/round${round}_drc.rpt $::env(ROUTE_PASSES)]
+  set violations [reroute $block $reports/round${round}_drc.rpt $::env(ROUTE_PASSES) $::env(B_BUILD)/round${round}_retry_nets.txt]
 }
 set open_nets [unwired_nets $block]
 if {[llength $open_nets] > 0} {

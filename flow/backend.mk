@@ -95,7 +95,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb $(STAMPS)/extract
 
 # Last timing repair on the extracted routes
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
-	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_retry,8_eco,$(OPENROAD) flow/eco.tcl,$(BUILD)/8_eco_retry_nets.txt)
 
 $(BUILD)/9_final.odb: $(BUILD)/$(FINISH_FROM).odb $(STAMPS)/finish
 	$(call run,9_final,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)

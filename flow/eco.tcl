@@ -77,7 +77,7 @@ global_route -end_incremental
 # Nothing touched, nothing to route
 set violations 0
 if {[llength $touched] > 0} {
-  set violations [reroute $block $reports/8_eco_drc.rpt $::env(ROUTE_PASSES)]
+  set violations [reroute $block $reports/8_eco_drc.rpt $::env(ROUTE_PASSES) $::env(BUILD)/8_eco_retry_nets.txt]
 }
 if {$violations > 0} {
   write_db $::env(BUILD)/8_eco_failed.odb

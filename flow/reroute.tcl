@@ -48,51 +48,61 @@ proc route_incremental {report passes} {
 }
 
 # Routes the nets without a wire and returns the markers left. The router
-# can stop with DRT-1231 on a pin of an untouched net that has lost its
-# access point. That net's wires are destroyed too and the route runs again,
-# at most three times. A stopped pass leaves part-routed wires on the nets it
-# was routing, which the next route takes as done (DRT-0206 in run
-# release_1_1), so every net of the first list loses its wires again as well.
-proc reroute {block report passes} {
-  set nets [unwired_nets $block]
-  for {set attempt 1} {1} {incr attempt} {
-    # Pin access runs afresh over every cell. With the access points that the
-    # main route stored, the router stopped with DRT-1231 on two untouched
-    # scan-enable pins in run release_1_1.
-    foreach inst [$block getInsts] {
-      foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-      }
-    }
-
-    if {![catch {route_incremental $report $passes} result]} {
-      set open_nets [unwired_nets $block]
-      if {[llength $open_nets] > 0} {
-        error "the route left [llength $open_nets] nets without a wire, first [lindex $open_nets 0]"
-      }
-      return $result
-    }
-
-    # The router names the pin in one of two forms
-    set pins [concat [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result] \
-      [regexp -all -inline {Pin ([^ ]+)/([^ /]+) does not have access point} $result]]
-    if {$attempt == 3 || [llength $pins] == 0} {
-      error "incremental detailed route: $result"
-    }
-    foreach {line instance pin} $pins {
-      set net [[[$block findInst $instance] findITerm $pin] getNet]
-      lappend nets [$net getName]
-      puts "Pin $instance/$pin without access: net [$net getName] routed again"
-    }
-    set nets [lsort -unique $nets]
-    foreach name $nets {
+# can stop with DRT-1231 on a pin of an untouched net, as on two scan-enable
+# pins in run release_1_1. A route in the same process after such a stop
+# does not work: the stopped pass leaves part-routed nets that the next route
+# takes as done (DRT-0206), and markers that no later pass looks at. So the
+# pin's net is added to the retry file and the process ends with status 3.
+# The stage then runs again from its input database, and this proc takes the
+# wires off the listed nets before it routes.
+proc reroute {block report passes retry_file} {
+  if {[file exists $retry_file]} {
+    set channel [open $retry_file]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $names {
       set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$retry_file names net $name, which is not in the design"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "Attempt [expr {$attempt + 1}]: [llength $nets] nets routed afresh"
+    puts "Routed afresh, listed by an earlier attempt: [llength $names] nets"
   }
+
+  # Pin access runs afresh over every cell, as in the retries that routed
+  # the two scan-enable nets of run release_1_1. Clearing the stored access
+  # points did not prevent DRT-1231 on a first attempt.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+
+  if {![catch {route_incremental $report $passes} result]} {
+    set open_nets [unwired_nets $block]
+    if {[llength $open_nets] > 0} {
+      error "the route left [llength $open_nets] nets without a wire, first [lindex $open_nets 0]"
+    }
+    return $result
+  }
+
+  # The router names the pin in one of two forms
+  set pins [concat [regexp -all -inline {No access point for ([^ ]+)/([^ ]+) \(} $result] \
+    [regexp -all -inline {Pin ([^ ]+)/([^ /]+) does not have access point} $result]]
+  if {[llength $pins] == 0} {
+    error "incremental detailed route: $result"
+  }
+  set channel [open $retry_file a]
+  foreach {line instance pin} $pins {
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    puts $channel [$net getName]
+    puts "Pin $instance/$pin without access: net [$net getName] is routed afresh in the next attempt"
+  }
+  close $channel
+  exit 3
 }
 
 # Signal nets of two pins or more without a wire

@@ -25,12 +25,20 @@ ECO_SETTINGS = B_BUILD=$(B_BUILD) THREADS=$(B_THREADS) ECO_SETUP_TARGET_PS=$(ECO
   ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SWAP_PASSES=$(ECO_SWAP_PASSES) \
   ECO_SWAPS_PER_PASS=$(ECO_SWAPS_PER_PASS) ECO_ROUTE=$(ECO_ROUTE)
 
+# A round that ends with status 3 runs again, as the A ECO stage does (run_retry)
 define eco_run
 	@mkdir -p $(B_BUILD)/logs $(B_BUILD)/reports
 	@echo "$(1): $(B_BUILD)/logs/$(1).log"
-	@env $(ECO_SETTINGS) ECO_FROM=$(2) ECO_FROM_SPEF=$(3) /usr/bin/time -v -o $(B_BUILD)/logs/$(1).time \
-	  $(B_OPENROAD) eco/$(1).tcl > $(B_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -n 40 $(B_BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
+	@rm -f $(B_BUILD)/$(1)_retry_nets.txt
+	@for attempt in 1 2 3; do \
+	  env $(ECO_SETTINGS) ECO_FROM=$(2) ECO_FROM_SPEF=$(3) /usr/bin/time -v -o $(B_BUILD)/logs/$(1).time \
+	    $(B_OPENROAD) eco/$(1).tcl > $(B_BUILD)/logs/$(1).log 2>&1; \
+	  status=$$?; \
+	  cp $(B_BUILD)/logs/$(1).log $(B_BUILD)/logs/$(1)_attempt$$attempt.log; \
+	  [ $$status -eq 3 ] || break; \
+	  echo "$(1): attempt $$attempt stopped on a pin without access point, $$(wc -l < $(B_BUILD)/$(1)_retry_nets.txt) nets listed"; \
+	done; \
+	[ $$status -eq 0 ] || { tail -n 40 $(B_BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef
 
 .PHONY: eco-b eco-b-dry gds-b eco-budget eco-budget-fails
