@@ -1,6 +1,7 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
 source flow/reroute.tcl
+source flow/electrical.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
@@ -37,8 +38,11 @@ foreach inst [$block getInsts] {
 
 # Slew, setup and hold repair on the extracted parasitics. Every cell in
 # place is locked while the new cells are legalized, so that only those move.
+# The margin keeps slew within the limit when the reroute lengthens a net.
+# In run release_1_1, without it, net10145's 21 pins came out of the route
+# up to 6.9 ps over the 320 ps limit at SS.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 hold_repair
 set locked {}
@@ -104,3 +108,14 @@ report_tns -max -digits 1 >> $reports/8_eco_summary.rpt
 report_tns -min -digits 1 >> $reports/8_eco_summary.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -digits 1 > $reports/8_eco_setup.rpt
+
+# Electrical limits on the extracted routes. A failing database is renamed,
+# so that make does not take it as built.
+set electrical [electrical_violations $reports/8_eco_electrical.rpt]
+set channel [open $reports/8_eco_summary.rpt a]
+puts $channel "electrical violations $electrical"
+close $channel
+if {$electrical > 0} {
+  file rename -force $::env(BUILD)/8_eco.odb $::env(BUILD)/8_eco_failed.odb
+  error "$electrical slew or capacitance violations after the ECO, listed in $reports/8_eco_electrical.rpt"
+}
