@@ -7,7 +7,7 @@ A second reading of the plan and the requirements, made while the interface and 
 
 The plan for release 1.1, which puts a clock gate on each macro clock pin, was reviewed in the same way, and the third table holds cases 17 to 19, which are findings 12 to 14 of that review. Their fixes stand in the specification.
 
-Every case here was found by reasoning over the plan. The last column of the first two tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run passes on the release 1.1 RTL, and its figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check, and both passed on the final databases of release 1.0 (run ``release``). The last column of the third table names the checks and records that cover each case. The layout of release 1.1 has not been built yet, so cases 18 and 19 have no result.
+Every case here was found by reasoning over the plan. The last column of the first two tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run passes on the release 1.1 RTL, and its figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check, and both passed on the final databases of release 1.0 (run ``release``). The last column of the third table names the checks and records that cover each case. Run ``release_1_1`` built the layout of release 1.1, which covers cases 18 and 19.
 
 Findings of the review
 ----------------------
@@ -135,12 +135,12 @@ Review of the release 1.1 plan
    * - 18
      - The gate's delay lands on the paths launched from a bank's read data, and a tree script that looks only on the clock port's net finds no macro pin behind the gates. A small ICG driving a 25 fF macro clock pin adds, by estimate, about 100 ps at SS.
      - high
-     - The tree stage finds each macro pin through its gate, makes the gate an ICGx4 beside its macro, and feeds it early enough that the pin's clock arrives as in release 1.0 at SS and FF. The hold of the macros' inputs and the paths from their read data are read before routing.
-     - The tree stage's report ``5_cts_macro_clocks.rpt`` and the release 1.1 run record, which give the figures. Neither exists yet.
+     - The tree stage finds each macro pin through its gate, places the gate beside its macro on the nearest leaf's input net, and gives it the ICGx4 or ICGx8DC, in LVT or SLVT, whose arrival comes nearest the pin's release 1.0 arrival at SS and FF. The hold of the macros' inputs and the paths from their read data are read before routing.
+     - The tree stage's report ``5_cts_macro_clocks.rpt`` and ``make macro-clocks`` at global route (run ``tree_1_1``). Every macro pin comes within 6.2 ps of its target at SS and 4.2 ps at FF. At global route the macros' inputs hold by +7.8 ps at FF and their read data meet setup by +47.5 ps at SS.
    * - 19
      - Changing the RTL in place moves the base that the B stepping's 5% and its frozen clock tree are measured against, and release 1.0 could no longer be rebuilt from the working tree.
      - high
      - Release 1.1 is a new netlist revision with its own RTL freeze at commit 51c3a4d. Its B stepping is an ECO of the release 1.1 A database, within 5% of its instances and equivalent to its netlist. Release 1.0 stays buildable from its own commit, which the README names.
-     - The ``make signoff`` run of release 1.1 and its B round log. Neither has run yet.
+     - Run ``release_1_1``, whose B round touched 229 of 66,289 A instances (0.35%, ``make eco-budget``) and whose netlist sign-off proved equivalent to the A netlist. Release 1.1 is not signed off yet, since both configurations failed sign-off's electrical check on one net.
 
 Later changes to the architecture get the same review, and their cases are added here.

@@ -50,4 +50,10 @@ The stage itself ended with setup at +5.6 ps at SS and hold at +10.1 ps at FF, n
 What was not done
 -----------------
 
-Release 1.0's own arrivals were not read, as said above. The route column of ``make macro-clocks`` comes from routes made again without the global-route stage's extra adjustments over pin-dense bins. The paths behind the lower setup slack at global route, +5.6 ps against release 1.0's +37.9 ps, were not read before detailed routing started, nor the 117 more hold cells than release 1.0.
+Release 1.0's own arrivals were not read, as said above. The route column of ``make macro-clocks`` comes from routes made again without the global-route stage's extra adjustments over pin-dense bins. The paths behind the lower setup slack at global route, +5.6 ps against release 1.0's +37.9 ps, were not read before detailed routing started. We read them afterwards in ``reports/7_groute_setup.rpt`` of the third try, which matches the second to the tenth of a picosecond. All ten worst paths start at the input ``mdu_req_ready`` and pass through one hold buffer, ``hold14770`` (HB4xp67, 102.5 ps at SS), on a NAND output whose other fanout needed hold. The gates play no part in them::
+
+     2    2.3   47.9  102.5 1269.7 v hold14770/Y (HB4xp67_ASAP7_75t_L)
+    ...
+                               5.6   slack (MET)
+
+The 117 more hold cells than release 1.0 were not traced.
