@@ -102,7 +102,7 @@ Our own checks passed on both final databases, each failing as it should on its 
 
 The five pins are A2 inputs of OA22x2 cells on one net, ``net10145``, which the buffer ``place10177`` drives to 21 pins. Read on the A ECO stage's own extraction, the same five pins are over, so the stage ended with them and did not look. The stage's slew repair ran on the routed parasitics before its reroute, and found only three other nets over. So the reroute most likely lengthened this net's wires, although the routed slew of ``net10145`` was not read. On the same extraction 12 pins are above 95% of the limit, 88 above 90% and 507 above 80%.
 
-Commit cad5660 gives the ECO stage's slew repair a margin of 10% (``ECO_SLEW_MARGIN_PCT``) and makes the stage stop, with its database renamed, on any slew or capacitance violation on its extracted routes. The stop, run on this run's ``8_eco.odb`` and ``8_eco.spef``, reports ``electrical violations 5``. After the run, ``make eco THREADS=12`` ran the stage with the margin on the same routed database, in 46 minutes. Its slew repair put 10 buffers on 12 nets, the stage touched 18 cells, its first attempt stopped on DRT-1231 on the same two pins, and the second routed to 827, 6 and 0 markers. From its ``reports/8_eco_summary.rpt``::
+Commit cad5660 gives the ECO stage's slew repair a margin of 10% (``ECO_SLEW_MARGIN_PCT``) and makes the stage stop, with its database renamed, on any slew or capacitance violation on its extracted routes. The stop, run on this run's ``8_eco.odb`` and ``8_eco.spef``, reports ``electrical violations 5``. After the run, ``make eco THREADS=12`` ran the stage with the margin on the same routed database, in 43 minutes. Its slew repair put 10 buffers on 12 nets, the stage touched 18 cells, its first attempt stopped on DRT-1231 on the same two pins, and the second routed to 827, 6 and 0 markers. From its ``reports/8_eco_summary.rpt``::
 
     after ECO: setup WNS 23.1 ps at SS, hold WNS 10.5 ps at FF, 26.8 ps at SS
     cells touched 18 of 70133 before the ECO
