@@ -7,7 +7,7 @@ A second reading of the plan and the requirements, made while the interface and 
 
 The plan for release 1.1, which puts a clock gate on each macro clock pin, was reviewed in the same way, and the third table holds cases 17 to 19, which are findings 12 to 14 of that review. Their fixes stand in the specification.
 
-Every case here was found by reasoning over the plan. The last column of the first two tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run passes on the release 1.1 RTL, and its figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check, and both passed on the final databases of release 1.0 (run ``release``). The last column of the third table names the checks and records that cover each case. Run ``release_1_1`` built the layout of release 1.1, which covers cases 18 and 19.
+Every case here was found by reasoning over the plan. The last column of the first two tables names the bench run that now exercises each case, by its plusargs, and says whether it passes. The sign-off bench run passes on the release 1.1 RTL, and its figures are given in the test plan of the specification. Finding 10 belongs to the floorplan check, ``make check-floorplan``, and to the sign-off power-grid check, and both passed on the final databases of release 1.0 (run ``release``). The last column of the third table names the checks and records that cover each case. Runs ``release_1_1`` and ``release_1_1_signoff`` built the layout of release 1.1, and the second, which signed it off, covers cases 18 and 19.
 
 Findings of the review
 ----------------------
@@ -141,6 +141,6 @@ Review of the release 1.1 plan
      - Changing the RTL in place moves the base that the B stepping's 5% and its frozen clock tree are measured against, and release 1.0 could no longer be rebuilt from the working tree.
      - high
      - Release 1.1 is a new netlist revision with its own RTL freeze at commit 51c3a4d. Its B stepping is an ECO of the release 1.1 A database, within 5% of its instances and equivalent to its netlist. Release 1.0 stays buildable from its own commit, which the README names.
-     - Run ``release_1_1``, whose B round touched 229 of 66,289 A instances (0.35%, ``make eco-budget``) and whose netlist sign-off proved equivalent to the A netlist. Release 1.1 is not signed off yet, since both configurations failed sign-off's electrical check on one net.
+     - Run ``release_1_1_signoff``, whose B round touched 215 of 66,297 A instances (0.32%, ``make eco-budget``), whose B netlist sign-off proved equivalent to the A netlist, and which signed off both configurations of release 1.1. Release 1.0 is rebuilt from commit f641099 as the README says, and its scan stage was rebuilt that way in a clone for runs/release_1_1_signoff.rst.
 
 Later changes to the architecture get the same review, and their cases are added here.

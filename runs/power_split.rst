@@ -135,10 +135,10 @@ What was not done
 
 The split covers only what sign-off charges. The fake macros' Liberty has no access energy, and its clock-pin energy is charged on every edge, so the share of the clock pins is a property of this model, not a measurement of a real SRAM. Nothing here was measured by a gate-level run of a gated design. The cycles of an access are taken from the enables' share of time in the zero-delay workload run, not counted by a monitor. We did not find out why OpenSTA charges nothing for the buses' internal power tables. The gating estimate uses ``ce_in``, ``ren_in`` and ``wen_in`` as the access, and which enable pin serves which clock pin is written into the script (``ACCESS_PIN``).
 
-Release 1.1: A and B stepping (run ``release_1_1``)
----------------------------------------------------
+Release 1.1: A and B stepping (run ``release_1_1_signoff``)
+-----------------------------------------------------------
 
-Release 1.1 was split by the same script on the sign-off folders of run ``release_1_1`` (runs/release_1_1.rst), where both configurations failed only the electrical check, on five slew pins::
+Release 1.1 was split by the same script on the sign-off folders of run ``release_1_1_signoff`` (runs/release_1_1_signoff.rst), where both configurations passed sign-off::
 
     python3 scripts/power_split.py --label A --label B --macro-mw signoff/wattrelos.limits.toml \
         build/signoff/wattrelos build/signoff/wattrelos_b
@@ -151,10 +151,10 @@ Release 1.0's sign-off folders were on the machine that has since been replaced,
 =========================================== ========== ========== ========== ==========
 Part (mW)                                   A, 1.0     A, 1.1     B, 1.0     B, 1.1
 =========================================== ========== ========== ========== ==========
-Total, ``power_mw``                         78.126     47.299     80.997     48.881
-Clock tree                                  3.858      3.923      4.018      4.086
-Sequential                                  6.864      6.877      7.148      7.163
-Combinational                               6.307      6.275      6.579      6.540
+Total, ``power_mw``                         78.126     47.300     80.997     48.881
+Clock tree                                  3.858      3.923      4.018      4.085
+Sequential                                  6.864      6.877      7.148      7.162
+Combinational                               6.307      6.277      6.579      6.541
 Macros, ``macro_power_mw``                  61.096     30.224     63.251     31.093
 Slice: clock pins ``clk``                   34.432     4.811      35.867     5.012
 Slice: leakage and ``power.macro_mw``       6.862      6.862      6.862      6.862
@@ -165,4 +165,4 @@ Static drop VDD                             1.693%     1.586%     1.755%     1.6
 Static drop VSS                             1.479%     1.386%     1.533%     1.436%
 =========================================== ========== ========== ========== ==========
 
-The gates took the slice-table clock pins from 34.4 to 4.8 mW on A. Each slice-table pin now sees 0.224 edges a ns instead of 1.6, since a bank's ``ce_in`` is set in 395 of the workload's 2,830 cycles. The commit-buffer pins barely fell, from 17.2 to 16.0 mW. Their ``ren_in`` and ``wen_in`` are set in 2,622 and 2,626 of the 2,830 cycles, since the buffer reads and writes in almost every cycle of this workload, so their gates stay open and now carry 34% of A's power. That is what limits release 1.1's power on this workload. The clock tree grew by 0.07 mW with the 24 gates. The drop fell on both rails of both steppings, by 0.09 to 0.11 points, with the lower current. The 55 mW aim for A is met at 47.3 mW on the first attempt, so no further attempt was made.
+Run ``release_1_1``, whose sign-off failed on five slew pins, gave the same figures to within 2 uW. The gates took the slice-table clock pins from 34.4 to 4.8 mW on A. Each slice-table pin now sees 0.224 edges a ns instead of 1.6, since a bank's ``ce_in`` is set in 395 of the workload's 2,830 cycles. The commit-buffer pins barely fell, from 17.2 to 16.0 mW. Their ``ren_in`` and ``wen_in`` are set in 2,622 and 2,626 of the 2,830 cycles, since the buffer reads and writes in almost every cycle of this workload, so their gates stay open and now carry 34% of A's power. That is what limits release 1.1's power on this workload. The clock tree grew by 0.07 mW with the 24 gates. The drop fell on both rails of both steppings, by 0.09 to 0.11 points, with the lower current. The 55 mW aim for A is met at 47.3 mW on the first attempt, so no further attempt was made.

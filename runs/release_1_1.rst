@@ -1,11 +1,11 @@
-release_1_1: release 1.1 built and signed off in the project's checkout
-=======================================================================
+release_1_1: release 1.1 built in the project's checkout, failing one sign-off check
+====================================================================================
 
 This run builds release 1.1 in the project's own checkout, with ``build`` linked to an empty folder, so that sign-off's ``lock`` check is judged. The command is::
 
     make signoff THREADS=12 SIGNOFF_FLAGS=--record
 
-It builds the A stepping to its GDS, runs our own checks on it, builds the B stepping by ECO round 1, runs our own checks on that, and signs off both configurations. It took three tries from an empty folder. The third, at commit 9833ad4, ran through in one command, and its figures are the ones given below and in the README.
+It builds the A stepping to its GDS, runs our own checks on it, builds the B stepping by ECO round 1, runs our own checks on that, and signs off both configurations. It took three tries from an empty folder. The third, at commit 9833ad4, ran through detailed routing, and a fourth command finished it, with the figures given below. Sign-off failed its electrical check, and run ``release_1_1_signoff`` (runs/release_1_1_signoff.rst) later built and signed off release 1.1 in one command.
 
 The first two tries
 -------------------
@@ -108,7 +108,7 @@ Commit cad5660 gives the ECO stage's slew repair a margin of 10% (``ECO_SLEW_MAR
     cells touched 18 of 70133 before the ECO
     electrical violations 0
 
-The finish, the B round and sign-off were not run on it, so release 1.1 has no signed-off database yet. ``runs/signoff.csv`` holds this run's figures, written by ``--record``, and the ``--release`` run was not started.
+The finish, the B round and sign-off were not run on it in this run. Run ``release_1_1_signoff`` carried the change through all of them from an empty build folder, and its figures replaced this run's in ``runs/signoff.csv``.
 
 Figures
 -------
