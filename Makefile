@@ -68,6 +68,8 @@ $(STAMPS)/$(1): FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
+.DELETE_ON_ERROR:
+
 .PHONY: all synth floorplan pdn global-place place image image-final stages check-floorplan check-floorplan-fails bench early ci FORCE
 
 all: place

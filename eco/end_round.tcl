@@ -136,22 +136,25 @@ if {[llength $open_nets] > 0} {
 }
 step_done "detailed route"
 
-# Fill and supplies, then the views
+# A round that fails writes only a _failed database, so that make takes
+# nothing of it as built
+if {$violations > 0} {
+  write_db $::env(B_BUILD)/${round}_eco_failed.odb
+  error "detailed routing in round $round left $violations violations, listed in $reports/round${round}_drc.rpt"
+}
+
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_db $::env(B_BUILD)/${round}_eco.odb
-file copy -force $::env(B_BUILD)/${round}_eco.odb $::env(B_BUILD)/9_final.odb
-write_def $::env(B_BUILD)/9_final.def
-write_verilog -remove_cells $physical_cells $::env(B_BUILD)/9_final.v
-write_sdc $::env(B_BUILD)/9_final.sdc
-step_done "fill and views"
+write_db $::env(B_BUILD)/${round}_eco_unchecked.odb
+step_done "fill"
 
-# Timing on the new routes, extracted after the database is written
+# Timing and electrical limits on the new routes, extracted after the
+# database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(B_BUILD)/${round}_eco.spef
-file copy -force $::env(B_BUILD)/${round}_eco.spef $::env(B_BUILD)/9_final.spef
 read_spef -corner slow $::env(B_BUILD)/${round}_eco.spef
 read_spef -corner fast $::env(B_BUILD)/${round}_eco.spef
 set after [slack_line "round $round after, extracted"]
@@ -159,15 +162,27 @@ puts $after
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/round${round}_setup_after.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/round${round}_hold_after.rpt
 report_new_cells $added $reports/round${round}_setup_new_cells.rpt
-step_done "extraction and timing after"
+set electrical [electrical_violations $reports/round${round}_electrical.rpt]
+step_done "extraction, timing and electrical limits"
 
 set channel [open $reports/round${round}_summary.rpt w]
 puts $channel $before
 puts $channel $after
 puts $channel $counts
 puts $channel "router violations $violations"
+puts $channel "electrical violations $electrical"
 puts $channel [join $step_times \n]
 close $channel
-if {$violations > 0} {
-  error "detailed routing in round $round left $violations violations, listed in $reports/round${round}_drc.rpt"
+if {$electrical > 0} {
+  file rename -force $::env(B_BUILD)/${round}_eco_unchecked.odb $::env(B_BUILD)/${round}_eco_failed.odb
+  error "$electrical slew or capacitance violations after round $round, listed in $reports/round${round}_electrical.rpt"
 }
+
+# Views of the checked round
+file rename -force $::env(B_BUILD)/${round}_eco_unchecked.odb $::env(B_BUILD)/${round}_eco.odb
+file copy -force $::env(B_BUILD)/${round}_eco.odb $::env(B_BUILD)/9_final.odb
+file copy -force $::env(B_BUILD)/${round}_eco.spef $::env(B_BUILD)/9_final.spef
+write_def $::env(B_BUILD)/9_final.def
+write_verilog -remove_cells $physical_cells $::env(B_BUILD)/9_final.v
+write_sdc $::env(B_BUILD)/9_final.sdc
+step_done "views"

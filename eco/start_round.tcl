@@ -3,6 +3,7 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source flow/open.tcl
 source flow/reroute.tcl
+source flow/electrical.tcl
 
 set round $::env(ECO_ROUND)
 set reports $::env(B_BUILD)/reports

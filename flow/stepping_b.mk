@@ -57,7 +57,7 @@ $(B_BUILD)/0_start.odb: $(wildcard $(A_DATABASE) $(A_SPEF))
 	cp $(A_SPEF) $(B_BUILD)/0_start.spef
 
 # Round 1 is redone when the content of its scripts or settings changes
-ECO_FILES := eco/round1.tcl eco/start_round.tcl eco/end_round.tcl flow/reroute.tcl flow/open.tcl flow/config.mk \
+ECO_FILES := eco/round1.tcl eco/start_round.tcl eco/end_round.tcl flow/reroute.tcl flow/electrical.tcl flow/open.tcl flow/config.mk \
   constraints/func_b.sdc constraints/func.sdc constraints/boundary.sdc
 $(eval $(call stamp,eco_b_round1,$(ECO_FILES),ECO_SETUP_TARGET_PS ECO_HOLD_MARGIN_PS ECO_SWAP_PASSES ECO_SWAPS_PER_PASS ECO_ROUTE ROUTE_PASSES B_THREADS))
 $(B_BUILD)/1_eco.odb: $(B_BUILD)/0_start.odb $(STAMPS)/eco_b_round1

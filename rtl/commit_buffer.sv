@@ -12,7 +12,8 @@ module commit_buffer
   input logic reset,
   input logic flush,
   output logic [SEQUENCE_BITS-1:0] tail,
-  output logic room,
+  output logic room_for_one,
+  output logic room_for_two,
   input logic [1:0] write_valid,
   input commit_entry_t [1:0] write_entry,
   input logic [1:0] write_complete,
@@ -41,9 +42,10 @@ module commit_buffer
 
   assign write_count = {1'b0, write_valid[0]} + {1'b0, write_valid[1]};
   assign retire_count = {1'b0, retire[0]} + {1'b0, retire[1]};
-  assign room = (occupancy <= SEQUENCE_BITS'(ENTRIES - 2));
+  assign room_for_one = (occupancy <= SEQUENCE_BITS'(ENTRIES - 1));
+  assign room_for_two = (occupancy <= SEQUENCE_BITS'(ENTRIES - 2));
 
-  // Occupancy is counted, not subtracted, to keep the room check short
+  // Occupancy is counted, not subtracted, to keep the room checks short
   always_ff @(posedge clock) begin
     if (reset) begin
       head <= '0;

@@ -1,8 +1,8 @@
 // Dispatch in three stages, from a two-entry skid buffer on the front-end port whose head is the D1 register.
 // D1 looks the pair up in the slice table and reads the map, producer table and scoreboard, with the writes of the
 // pair in D2 forwarded. D2 reads the marks, renames, steers each instruction to the main or bypass queue, writes the
-// queues and the commit buffer, and picks up to two producers to train. D2 holds its pair while either queue, the
-// commit buffer or the free list has fewer than two free entries.
+// queues and the commit buffer, and picks up to two producers to train. D2 holds its pair only while a queue that
+// the pair writes, the commit buffer or the free list has fewer free entries than the pair takes from it.
 module dispatch
   import wattrelos_pkg::*;
 (
@@ -25,23 +25,27 @@ module dispatch
   output logic [1:0][4:0] rename_register,
   output logic [1:0][TAG_BITS-1:0] rename_tag,
   input logic [1:0][TAG_BITS-1:0] free_tag,
-  input logic free_room,
+  input logic free_room_for_one,
+  input logic free_room_for_two,
   output logic [1:0] allocate_count,
   input logic [63:0] ready_vector,
   input wake_t wake,
-  input logic main_room,
+  input logic main_room_for_one,
+  input logic main_room_for_two,
   output logic [1:0] main_write_valid,
   output issue_control_t [1:0] main_write_control,
   output logic [1:0][$bits(issue_payload_t)-1:0] main_write_payload,
   output logic [1:0] main_write_ready1,
   output logic [1:0] main_write_ready2,
-  input logic bypass_room,
+  input logic bypass_room_for_one,
+  input logic bypass_room_for_two,
   output logic [1:0] bypass_write_valid,
   output issue_control_t [1:0] bypass_write_control,
   output logic [1:0][$bits(issue_payload_t)-PREDICTION_BITS-1:0] bypass_write_payload,
   output logic [1:0] bypass_write_ready1,
   output logic [1:0] bypass_write_ready2,
-  input logic commit_room,
+  input logic commit_room_for_one,
+  input logic commit_room_for_two,
   input logic [SEQUENCE_BITS-1:0] commit_tail,
   output logic [1:0] commit_write_valid,
   output commit_entry_t [1:0] commit_write_entry,
@@ -132,10 +136,6 @@ module dispatch
   logic [1:0] d2_writes;
   logic [1:0] d2_mark;
   logic [1:0][TAG_BITS-1:0] new_tag;
-
-  assign d2_stall = ~(main_room & bypass_room & commit_room & free_room);
-  assign d2_advance = d2_valid & ~d2_stall;
-  assign d1_advance = skid_valid & ~(d2_valid & d2_stall);
 
   // a + b equals expected when every bit matches with the carry that expected implies from the bit below, so the
   // compare needs no carry chain
@@ -357,6 +357,8 @@ module dispatch
   assign allocate_count = {1'b0, rename_valid[0]} + {1'b0, rename_valid[1]};
 
   // D2: steering and queue entries
+  logic [1:0] bound_main;
+  logic [1:0] bound_bypass;
   logic [1:0] to_main;
   logic [1:0] to_bypass;
   issue_control_t [1:0] main_control;
@@ -380,12 +382,14 @@ module dispatch
     issue_payload_t entry_payload;
 
     assign entry = final_slot[slot];
-    assign live = d2_advance & entry.valid & ~entry.trap;
+    assign live = entry.valid & ~entry.trap;
     assign is_store = (entry.unit == UNIT_STORE);
     assign steerable = (entry.unit == UNIT_ALU) | (entry.unit == UNIT_MDU);
     assign steered = d2_mark[slot] & steer_enable;
-    assign to_main[slot] = live & ((entry.unit == UNIT_BRANCH) | is_store | (steerable & ~steered));
-    assign to_bypass[slot] = live & (~((entry.unit == UNIT_BRANCH) | steerable) | (steerable & steered));
+    assign bound_main[slot] = live & ((entry.unit == UNIT_BRANCH) | is_store | (steerable & ~steered));
+    assign bound_bypass[slot] = live & (~((entry.unit == UNIT_BRANCH) | steerable) | (steerable & steered));
+    assign to_main[slot] = d2_advance & bound_main[slot];
+    assign to_bypass[slot] = d2_advance & bound_bypass[slot];
 
     // Main queue: a store enters as its data half
     always_comb begin
@@ -458,6 +462,20 @@ module dispatch
     assign candidate_pc[2 * slot] = entry.producer1_pc;
     assign candidate_pc[2 * slot + 1] = entry.producer2_pc;
   end
+
+  // D2 waits only for the entries that its pair takes
+  logic main_short;
+  logic bypass_short;
+  logic commit_short;
+  logic free_short;
+
+  assign main_short = (&bound_main) ? ~main_room_for_two : ((|bound_main) & ~main_room_for_one);
+  assign bypass_short = (&bound_bypass) ? ~bypass_room_for_two : ((|bound_bypass) & ~bypass_room_for_one);
+  assign commit_short = d2[1].valid ? ~commit_room_for_two : ~commit_room_for_one;
+  assign free_short = (&d2_writes) ? ~free_room_for_two : ((|d2_writes) & ~free_room_for_one);
+  assign d2_stall = main_short | bypass_short | commit_short | free_short;
+  assign d2_advance = d2_valid & ~d2_stall;
+  assign d1_advance = skid_valid & ~(d2_valid & d2_stall);
 
   // Queue writes, packed from port 0
   always_comb begin

@@ -12,7 +12,8 @@ module free_list
   input logic flush,
   input logic [1:0] allocate_count,
   output logic [1:0][TAG_BITS-1:0] free_tag,
-  output logic room,
+  output logic room_for_one,
+  output logic room_for_two,
   input logic [1:0] retire_valid,
   input logic [1:0][TAG_BITS-1:0] retire_tag
 );
@@ -85,6 +86,7 @@ module free_list
 
   assign free_tag[0] = tags[allocate_head];
   assign free_tag[1] = tags[allocate_step1];
-  assign room = (allocated <= (POINTER_BITS+1)'(DEPTH - 2));
+  assign room_for_one = (allocated <= (POINTER_BITS+1)'(DEPTH - 1));
+  assign room_for_two = (allocated <= (POINTER_BITS+1)'(DEPTH - 2));
 
 endmodule

@@ -21,7 +21,8 @@ module issue_queue
   output logic [1:0] head_valid,
   output issue_control_t [1:0] head_control,
   output logic [1:0] head_ready,
-  output logic room,
+  output logic room_for_one,
+  output logic room_for_two,
   output logic [1:0][PAYLOAD_BITS-1:0] issued_payload
 );
 
@@ -224,6 +225,7 @@ module issue_queue
   assign head_valid = head_valid_q;
   assign head_control = head_control_q;
   assign head_ready = head_ready1_q & head_ready2_q;
-  assign room = (count <= (POINTER_BITS+1)'(ENTRIES - 2));
+  assign room_for_one = (count <= (POINTER_BITS+1)'(ENTRIES - 1));
+  assign room_for_two = (count <= (POINTER_BITS+1)'(ENTRIES - 2));
 
 endmodule

@@ -1,7 +1,7 @@
 // One slice-table bank of 64 entries. It arbitrates the two lookups and two training writes of the cycle that fall
 // in this bank, and compares the word it read with the looked-up tag in the next cycle, next to the macro.
-// A lookup takes the bank from a write unless both carry the same PC, in which case the write takes it and the
-// lookup is reported as marked. Of two writes the older goes first. The clearing sweep overrides everything.
+// The clearing sweep goes first. A write with the PC of a lookup here takes the bank and that lookup is reported
+// as marked. Otherwise slot 0's lookup reads, then slot 1's, then the older write.
 // The macro's clock runs only in a cycle with the sweep, a training write or a D1 lookup candidate in this bank.
 module slice_bank
   import wattrelos_pkg::*;
@@ -57,9 +57,11 @@ module slice_bank
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       forced[slot] = lookup_here[slot] & ((write_made[0] & same_pc[0][slot]) | (write_made[1] & same_pc[1][slot]));
-      lookup_read[slot] = lookup_here[slot] & ~forced[slot];
     end
   end
+
+  assign lookup_read[0] = lookup_here[0] & ~(|write_made);
+  assign lookup_read[1] = lookup_here[1] & ~(|write_made) & ~lookup_here[0];
 
   // Macro pins
   logic chip_enable;

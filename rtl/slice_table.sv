@@ -1,8 +1,7 @@
 // PC-indexed slice table of 1,024 entries in 16 banks, with the bank from PC[5:2], the row from PC[11:6] and the
 // tag PC[31:12]. D1 sends up to two lookups and D2 reads the marks, while training writes from D2 are registered and
-// meet the next cycle's lookups in the banks. When both lookups fall in one bank, slot 1 is not looked up and reads
-// as unmarked. After reset and on request a sweep writes every row invalid in 64 cycles, while lookups miss and
-// training is dropped uncounted.
+// meet the next cycle's lookups in the banks, each of which grants itself in the documented order. After reset and on
+// request a sweep writes every row invalid in 64 cycles, while lookups miss and training is dropped uncounted.
 module slice_table
   import wattrelos_pkg::*;
 (
@@ -67,7 +66,7 @@ module slice_table
 
   assign lookup_candidate = lookup_valid & {2{lookup_present}};
   assign lookup_active[0] = lookup_request & lookup_valid[0] & ~sweep_active;
-  assign lookup_active[1] = lookup_request & lookup_valid[1] & ~sweep_active & (lookup_pc[1][3:0] != lookup_pc[0][3:0]);
+  assign lookup_active[1] = lookup_request & lookup_valid[1] & ~sweep_active;
   assign write_active = write_valid_q & {2{~sweep_active}};
 
   for (genvar write = 0; write < 2; write++) begin : gen_same_write

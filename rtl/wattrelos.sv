@@ -123,21 +123,25 @@ module wattrelos
   logic [1:0][4:0] rename_register;
   logic [1:0][TAG_BITS-1:0] rename_tag;
   logic [1:0][TAG_BITS-1:0] free_tag;
-  logic free_room;
+  logic free_room_for_one;
+  logic free_room_for_two;
   logic [1:0] allocate_count;
-  logic main_room;
+  logic main_room_for_one;
+  logic main_room_for_two;
   logic [1:0] main_write_valid;
   issue_control_t [1:0] main_write_control;
   logic [1:0][PAYLOAD_BITS-1:0] main_write_payload;
   logic [1:0] main_write_ready1;
   logic [1:0] main_write_ready2;
-  logic bypass_room;
+  logic bypass_room_for_one;
+  logic bypass_room_for_two;
   logic [1:0] bypass_write_valid;
   issue_control_t [1:0] bypass_write_control;
   logic [1:0][BYPASS_PAYLOAD_BITS-1:0] bypass_write_payload;
   logic [1:0] bypass_write_ready1;
   logic [1:0] bypass_write_ready2;
-  logic commit_room;
+  logic commit_room_for_one;
+  logic commit_room_for_two;
   logic [SEQUENCE_BITS-1:0] commit_tail;
   logic [1:0] commit_write_valid;
   commit_entry_t [1:0] commit_write_entry;
@@ -168,23 +172,27 @@ module wattrelos
     .rename_register(rename_register),
     .rename_tag(rename_tag),
     .free_tag(free_tag),
-    .free_room(free_room),
+    .free_room_for_one(free_room_for_one),
+    .free_room_for_two(free_room_for_two),
     .allocate_count(allocate_count),
     .ready_vector(ready_vector),
     .wake(wake),
-    .main_room(main_room),
+    .main_room_for_one(main_room_for_one),
+    .main_room_for_two(main_room_for_two),
     .main_write_valid(main_write_valid),
     .main_write_control(main_write_control),
     .main_write_payload(main_write_payload),
     .main_write_ready1(main_write_ready1),
     .main_write_ready2(main_write_ready2),
-    .bypass_room(bypass_room),
+    .bypass_room_for_one(bypass_room_for_one),
+    .bypass_room_for_two(bypass_room_for_two),
     .bypass_write_valid(bypass_write_valid),
     .bypass_write_control(bypass_write_control),
     .bypass_write_payload(bypass_write_payload),
     .bypass_write_ready1(bypass_write_ready1),
     .bypass_write_ready2(bypass_write_ready2),
-    .commit_room(commit_room),
+    .commit_room_for_one(commit_room_for_one),
+    .commit_room_for_two(commit_room_for_two),
     .commit_tail(commit_tail),
     .commit_write_valid(commit_write_valid),
     .commit_write_entry(commit_write_entry),
@@ -226,7 +234,8 @@ module wattrelos
     .flush(flush),
     .allocate_count(allocate_count),
     .free_tag(free_tag),
-    .room(free_room),
+    .room_for_one(free_room_for_one),
+    .room_for_two(free_room_for_two),
     .retire_valid(retire_write),
     .retire_tag({entry[1].old_tag, entry[0].old_tag})
   );
@@ -271,7 +280,8 @@ module wattrelos
     .head_valid(main_head_valid),
     .head_control(main_head_control),
     .head_ready(main_head_ready),
-    .room(main_room),
+    .room_for_one(main_room_for_one),
+    .room_for_two(main_room_for_two),
     .issued_payload(main_payload)
   );
 
@@ -292,7 +302,8 @@ module wattrelos
     .head_valid(bypass_head_valid),
     .head_control(bypass_head_control),
     .head_ready(bypass_head_ready),
-    .room(bypass_room),
+    .room_for_one(bypass_room_for_one),
+    .room_for_two(bypass_room_for_two),
     .issued_payload(bypass_payload)
   );
 
@@ -617,7 +628,8 @@ module wattrelos
     .reset(core_reset),
     .flush(flush),
     .tail(commit_tail),
-    .room(commit_room),
+    .room_for_one(commit_room_for_one),
+    .room_for_two(commit_room_for_two),
     .write_valid(commit_write_valid),
     .write_entry(commit_write_entry),
     .write_complete(commit_write_complete),
