@@ -100,10 +100,10 @@ Cases from the second reading
      - The bit blocks only redirects from execute. A FENCE.I redirect at commit is always sent, and its flush clears the bit.
      - ``test=mispredict_trap``, with a mispredicted branch younger than a FENCE.I that waits for a 40-cycle drain. Passes.
    * - 14
-     - ``lsu_commit`` and ``lsu_flush`` meet. A store and a mispredicted branch right behind it retire in the same cycle, so in the next cycle the store is released while ``lsu_flush`` is high. If the flush acted first, the LSU would discard a store that has retired.
+     - ``lsu_commit`` and ``lsu_flush`` can meet in the plan. A store and a mispredicted branch right behind it retire in the same cycle, and the plan sends the store's release and the flush together. If the flush acted first, the LSU would discard a store that has retired.
      - high
-     - ``lsu_commit`` takes effect before ``lsu_flush`` in the same cycle.
-     - ``test=mispredict_trap``, with a store retiring together with a mispredicted branch. Passes.
+     - The back end flushes in the cycle after the retirement, in which nothing retires, so the store is released on ``lsu_commit`` a cycle before ``lsu_flush`` is high and the two never meet.
+     - ``test=mispredict_trap``, with a store retiring together with a mispredicted branch. Passes. The bench prints the number of cycles with both high, 0 in every run, but does not fail on it.
    * - 15
      - FENCE.I retires on a stale ``lsu_drained``. A store is released in the cycle in which the LSU still drives 1, because it has not yet seen the release. FENCE.I registers that 1, retires, and the front end fetches stale code.
      - high

@@ -36,6 +36,8 @@ File                         What it holds
 
 The GDS is ``9_final.gds`` in each build folder. The fakeram and fakeregfile cells in it are empty, as the platform ships them, and are filled by the memory views at the top.
 
+The two Liberty models describe function mode, with ``scan_en`` at 0, and have no arc on ``scan_out``. Scan shift at the top is timed on the netlist and SPEF with ``wattrelos_shift.sdc``.
+
 Each model is written in a session of its own, with only its corner's Liberty loaded, since with both loaded the fast model takes the slow clock-to-output. The models leave out the driving cell on the clock ports and the 10 fF load that our constraints put on every port, since the writer would count both into every arc. The top adds its own.
 
 The platform's extraction rules have one corner, so one SPEF serves both timing corners, as it does in our sign-off.

@@ -41,7 +41,7 @@ Each reset pin is registered once by its own clock at entry. A domain is in rese
 
 A core reset alone clears the whole back end, the event counters and the slice table's valid state (by a sweep, see below). The physical registers have no reset, so every architectural register is undefined after a core reset until an instruction writes it. While it is held, ``fe_ready``, ``lsu_resp_ready`` and ``mdu_resp_ready`` are low, ``lsu_req_valid``, ``lsu_sdata_valid``, ``mdu_req_valid``, ``fe_redirect_valid``, ``fe_trap_valid`` and ``lsu_commit`` are low, and ``lsu_flush`` and ``mdu_flush`` are high, so the neighbours cancel everything that they had accepted. ``fe_retire_valid`` is not masked, so in the first cycle of a core reset it can still report instructions that retired in the cycle before. AXI keeps working. Counters read as zero and writes to them are dropped.
 
-An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and ``axi_bvalid`` and ``axi_rvalid`` are low in every cycle of it. A response that was pending when the AXI reset started is lost. The AXI reset also clears the counter snapshot, but not the counters.
+An AXI reset alone returns the AXI slave and the configuration registers to their reset values while the core keeps running with those values. No AXI channel is ready while it is held, and ``axi_bvalid`` and ``axi_rvalid`` are low in every cycle of it. A response that was pending when the AXI reset started is lost. A write performed at the AXI edge at which an AXI reset starts may or may not take effect, and its response is lost. The AXI reset also clears the counter snapshot, but not the counters.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clock pins carry the 10 ns shift clock. Every clock gate is forced open by ``scan_en``. The chains are stitched by location after placement, so their order is in ``reports/scan_chains.txt`` of the build and not in the RTL. Every link runs from QN to SI and inverts, so a chain of odd length shifts out the complement of what went in.
 
@@ -75,11 +75,11 @@ Field                Bits     Meaning
 ``rs2_valid``        [24]     The instruction reads ``rs2``
 ``immediate_valid``  [25]     The second ALU operand is the immediate, not ``rs2``
 ``pc_relative``      [26]     The first ALU operand is the PC (AUIPC)
-``predicted_taken``  [27]     The front end fetched ``predicted_target`` next
+``predicted_taken``  [27]     The front end fetched ``predicted_target`` next. 0 outside the branch unit (branches, JAL and JALR)
 ``illegal``          [28]     The instruction is illegal or unsupported (CSR access, MRET)
 ``fetch_fault``      [29]     The fetch of this instruction faulted
 ``immediate``        [61:30]  Sign-extended immediate (shifted for LUI and AUIPC)
-``predicted_target`` [93:62]  Next PC that the front end used after this instruction
+``predicted_target`` [93:62]  Next PC that the front end used after this instruction. The PC plus 4 outside the branch unit, since the block checks the prediction of the branch unit alone
 ==================== ======== ====================================================================
 
 Function codes:
@@ -169,9 +169,9 @@ Port                      Dir   Bits     Meaning
 
 Requests leave in program order of the bypass queue: loads, store addresses and fences are never reordered against each other. Store data leaves in the main queue's order, under the same commit-buffer index as its address. The LSU answers each load, store address and fence once, in any order. A store address is answered with its fault status, and a fence once the LSU has ordered it against every earlier access.
 
-A store is done, and may retire, only when its address has been answered and its data has been taken by the LSU (``lsu_sdata_valid`` and ``lsu_sdata_ready``). Data waiting in the block's own request buffer does not count. When a store retires, the block releases it on ``lsu_commit`` in the next cycle. The LSU writes released stores to memory in order.
+A store is done, and may retire, only when its address has been answered and its data has been taken by the LSU (``lsu_sdata_valid`` and ``lsu_sdata_ready``). Data waiting in the block's own request buffer does not count. A store whose address faults traps at the head without waiting for its data, and the LSU need not take that data. When a store retires, the block releases it on ``lsu_commit`` in the next cycle. The LSU writes released stores to memory in order.
 
-``lsu_flush`` is high for one cycle after the back end flushes, and in every cycle in which the core is in reset. After a cycle of ``lsu_flush`` the LSU returns no response to any request that it accepted before, and discards every store that it holds and that has not been released. ``lsu_commit`` takes effect before ``lsu_flush`` in the same cycle, so a store released together with a flush is kept. The block discards any response that it takes in the cycle in which it flushes or in the cycle with ``lsu_flush`` high.
+``lsu_flush`` is high for one cycle after the back end flushes, and in every cycle in which the core is in reset. The back end flushes in the cycle after the instruction that causes it retires or traps, and nothing retires in that cycle. So ``lsu_flush`` is high in the cycle after ``fe_trap_valid``, after the FENCE.I's ``fe_redirect_valid``, or after the ``fe_retire_valid`` that reports the mispredicted branch, and ``lsu_commit`` is never high in a cycle with ``lsu_flush`` high. ``lsu_req_valid``, ``lsu_sdata_valid`` and ``mdu_req_valid`` are low in every cycle in which ``lsu_flush`` is high, so no request or store data is taken in that cycle. After a cycle of ``lsu_flush`` the LSU returns no response to any request that it accepted before, and discards every store that it holds and that has not been released. The block discards any response that it takes in the cycle in which it flushes or in the cycle with ``lsu_flush`` high.
 
 ``lsu_drained`` must be low from the cycle after a cycle with ``lsu_commit`` non-zero until the stores so released are visible. The block registers ``lsu_drained`` at entry, and a FENCE.I retires only on a registered 1 that was sampled in a cycle after the last cycle with ``lsu_commit`` non-zero. A stale 1, driven before the LSU could see the last release, is never used.
 
@@ -236,14 +236,14 @@ Registers
 Address           Name        Access Reset   Meaning
 ================= =========== ====== ======= ============================================================
 0x000             ID          RO     see     0x5754_0100, the block's identifier and revision
-0x004             CONTROL     RW     0x7     Bit 0 steering enable, bit 1 training enable, bit 2 counting enable
+0x004             CONTROL     RW     0x7     Bit 0 steering enable, bit 1 training enable, bit 2 counting enable. Bits 31:3 read 0
 0x008             COMMAND     WO     0       Bit 0: start a slice-table clearing sweep. Bit 1: clear all counters. Reads 0
 0x00C             STATUS      RO     --      Bit 0: a clearing sweep is running. Bit 1: the core is in reset
 0x100 + 8n        COUNTn_LOW  RW     0       Bits 31:0 of counter n. A write clears the whole counter
 0x104 + 8n        COUNTn_HIGH RO     0       Bits 47:32 of counter n, from the snapshot taken by the last read of a low word
 ================= =========== ====== ======= ============================================================
 
-With steering disabled every marked instruction goes to the main queue (loads, stores and fences still go to the bypass queue). With training disabled no training write is made.
+With steering disabled every marked instruction goes to the main queue (loads, stores and fences still go to the bypass queue). With training disabled no training write is made. A CONTROL write acts from the core cycle that starts at the AXI edge at which it is performed, as a counter clear does.
 
 The eight 48-bit event counters count core cycles, each while counting is enabled and the core is not in reset:
 
@@ -251,20 +251,20 @@ The eight 48-bit event counters count core cycles, each while counting is enable
 n   Event                  Counted per core cycle
 === ====================== ========================================================================
 0   ``cycles``             1
-1   ``retired``            instructions retired, 0 to 2
-2   ``bypass_dispatched``  instructions written to the bypass queue, 0 to 2
-3   ``training_written``   training writes made to the slice table, 0 to 2
-4   ``training_dropped``   training writes dropped because their bank was taken, 0 to 2
-5   ``mispredicts``        redirects sent for mispredicted branches
-6   ``traps``              traps taken
+1   ``retired``            instructions shown on ``fe_retire_valid``, 0 to 2
+2   ``bypass_dispatched``  instructions written to the bypass queue in the core cycle before, 0 to 2
+3   ``training_written``   training writes made to the slice table in the core cycle before, 0 to 2
+4   ``training_dropped``   training writes dropped because their bank was taken, in the core cycle before, 0 to 2
+5   ``mispredicts``        1 in a cycle with ``fe_redirect_valid`` high and ``fe_redirect_sync`` low
+6   ``traps``              1 in a cycle with ``fe_trap_valid`` high
 7   ``dispatch_stalls``    cycles in which the front end offered a pair and ``fe_ready`` was low
 === ====================== ========================================================================
 
+Each event of the table is registered once before it is counted, so a count shows its event one core cycle late, and a retirement first shows in ``retired`` two cycles after it retires. ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are registered once more at their source, as the table gives them, so they show their event two core cycles late. Each counter is kept as two 24-bit halves with a registered carry between them, and a read adds a carry that is still pending, so every read returns the exact count.
+
 A 48-bit value is read consistently by reading the low word first and then the high word of the same counter. The read of a low word copies bits 47:32 of that counter into a single snapshot register in the same cycle in which bits 31:0 are taken, and every high-word read returns the snapshot. A read of another counter's low word in between replaces the snapshot. A core reset and an AXI reset clear the snapshot.
 
-Each event is registered once before it is counted, so a count shows its event one core cycle late. Each counter is kept as two 24-bit halves with a registered carry between them, and a read adds a carry that is still pending, so every read returns the exact count.
-
-A counter clear, by a write to a low word or by COMMAND bit 1, acts in the core cycle that starts at the AXI edge at which the write is performed. It zeroes the counter and its registered event, so the events of that core cycle and of the one before it are not counted. Counting restarts with the events of the next core cycle. For example, a clear of ``retired`` performed at the AXI edge that starts core cycle 100 drops the instructions retired in cycles 99 and 100. A read performed at that same edge still returns the old count, and one performed at the next AXI edge returns 0.
+A counter clear, by a write to a low word or by COMMAND bit 1, acts in the core cycle that starts at the AXI edge at which the write is performed. It zeroes the counter and its registered event, so the events of that core cycle and of the one before it, as the table gives them, are not counted. Counting restarts with the events of the next core cycle. For example, a clear of ``retired`` performed at the AXI edge that starts core cycle 100 drops the instructions reported on ``fe_retire_valid`` in cycles 99 and 100. A read performed at that same edge still returns the old count, and one performed at the next AXI edge returns 0.
 
 A clearing sweep starts two core cycles after the AXI edge at which its COMMAND write is performed, because the request is registered on the core clock. So a STATUS read performed at the next AXI edge does not yet show the new sweep in bit 0. A core reset holds the sweep at its first row, so bit 0 also reads 1 from the second cycle of a core reset on.
 
@@ -273,31 +273,32 @@ Latency
 
 These are the pipeline's fixed delays, with no stall and every buffer empty. The testbench measures issue latency from them, because issue itself is not visible at the ports.
 
-======================================================== ===============
-From, to                                                 Cycles
-======================================================== ===============
-Pair taken at the port (D0) to issue (I)                 3
-Issue of a load, store address or fence to ``lsu_req``   3
-Issue of an MDU operation to ``mdu_req``                 3
-Issue of a store's data half to ``lsu_sdata``            3
-Issue of an ALU operation to ``fe_retire_valid``         4
-Mispredicted branch issue to ``fe_redirect_valid``       3
-======================================================== ===============
+=============================================================================== ===============
+From, to                                                                        Cycles
+=============================================================================== ===============
+Pair taken at the port (D0, ``fe_valid[0]`` and ``fe_ready`` high) to issue (I) 3
+Issue of a load, store address or fence to ``lsu_req``                          3
+Issue of an MDU operation to ``mdu_req``                                        3
+Issue of a store's data half to ``lsu_sdata``                                   3
+Issue of an ALU operation to ``fe_retire_valid``                                4
+Mispredicted branch issue to ``fe_redirect_valid``                              3
+=============================================================================== ===============
 
-For example, a load taken at the port in cycle 10 into an empty bypass queue with its base register ready issues in cycle 13 and shows on ``lsu_req_valid`` in cycle 16. An instruction waits longer only while an older queue head takes the slot it needs, or while a result it reads is not yet ready.
+For example, a load taken at the port in cycle 10 into an empty bypass queue with its base register ready issues in cycle 13 and shows on ``lsu_req_valid`` in cycle 16. An instruction waits longer only while an older queue head takes the slot it needs, while a result it reads is not yet ready, or while its pair waits in D2 for a queue entry, a commit-buffer entry or a free register that the pair takes.
 
 Meeting requests
 ----------------
 
-The table gives the outcome wherever two requests can meet on one address or resource.
+The table gives the outcome wherever two or more requests can meet on one address or resource.
 
 =============================================================== =====================================================================================================================
 Case                                                            Outcome
 =============================================================== =====================================================================================================================
-Two slice-table lookups in one bank                             Slot 0 reads the bank. Slot 1 is steered as unmarked
+Two slice-table lookups in one bank                             Slot 0 reads the bank, and slot 1 reads as unmarked
 A lookup and a training write in one bank, same PC              The write takes the bank and the lookup is reported as marked
 A lookup and a training write in one bank, different PC         The lookup takes the bank and the write is dropped and counted
 Two training writes in one bank                                 The older candidate writes, the younger is dropped and counted
+More than two requests in one bank                              Given out in the order under Slice table in the specification. With both lookups and a write of slot 1's PC, the write takes the bank, slot 1 is reported as marked and slot 0 reads as unmarked. With a lookup and two writes of which only the younger has the lookup's PC, the younger writes and the older is dropped and counted
 The clearing sweep against lookups and training                 Lookups miss and training writes are dropped, but not counted, until the sweep ends. The front-end port still accepts
 Load data against an MDU result on write port 3                 The one that lost the previous contention goes first, see write port 3
 A response in a flush cycle                                     Discarded, see the LSU
@@ -306,9 +307,9 @@ An AXI write and read of one register at the same edge          The read returns
 An AXI access to a counter during a core reset                  Reads return 0, writes are dropped, both answer OKAY. A COMMAND counter clear is dropped too
 A counter event in the core cycle of a clear or the one before  Not counted, since the clear also zeroes the registered event
 A redirect and a flush in the same cycle                        The flush wins, and the redirect is not sent (a FENCE.I redirect is part of its own flush)
-``lsu_commit`` and ``lsu_flush`` in the same cycle              The release takes effect first
+A store that retires with a younger instruction that flushes    Released on ``lsu_commit`` at least a cycle before ``lsu_flush``, so the store is kept. The two are never high in one cycle, see the LSU
 =============================================================== =====================================================================================================================
 
-A pair's training writes reach the banks two cycles after its own lookups, so they meet the lookups of the pair two behind it. A clearing sweep starts after a core reset ends and on a COMMAND write, and writes every row of every bank invalid in 64 core cycles. A COMMAND write during a sweep restarts it.
+A pair's training writes reach the banks two cycles after its own lookups, so they meet the lookups of the pair two behind it. A clearing sweep starts after a core reset ends and on a COMMAND write, and writes every row of every bank invalid in 64 core cycles. After a core reset it runs in the 64 core cycles that follow the last cycle of reset, and writes row 0 again in the first of them. A COMMAND write during a sweep restarts it.
 
 An AXI access counts as during a core reset when the core's reset register is high in the core cycle that ends at the AXI edge at which the access is performed.

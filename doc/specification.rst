@@ -10,7 +10,7 @@ Normal operation
 
 Each cycle the front end can hand us a pair of decoded instructions with their PCs, and slot 0 is always the older. We rename both, look their PCs up in the slice table and steer each into one of two 16-entry in-order queues. Loads, store addresses, FENCE, FENCE.I and the instructions that the slice table marks go to the bypass queue. Everything else goes to the main queue. A store is split in two, with its address in the bypass queue and its data in the main queue.
 
-Up to two instructions issue each cycle, to two ALUs and an address pipe. The two queue heads are considered first, oldest first between them, and the entry behind a head takes only a slot that the heads leave free. So when the main queue waits for the data of a load, the bypass queue can still issue the next load and the instructions that compute its address. In the load slice core only the two heads are considered and the bypass head always wins (*Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 3.3). We pick by age instead, so that a long run of bypass work cannot hold back an older main-queue head. Renaming and a scoreboard keep every result right whatever order the two queues issue in (*Superscalar and Out-of-Order Execution*, section "Register Renaming"), and the commit buffer retires up to two instructions a cycle in program order, so exceptions stay precise.
+Up to two instructions issue each cycle, to two ALUs and an address pipe. The address and data halves of a store issue apart, and each takes one of the two slots. The two queue heads are considered first, oldest first between them, and the entry behind a head takes only a slot that the heads leave free. So when the main queue waits for the data of a load, the bypass queue can still issue the next load and the instructions that compute its address. In the load slice core only the two heads are considered and the bypass head always wins (*Implementing the Load Slice Core on a RISC-V based microarchitecture*, section 3.3). We pick by age instead, so that a long run of bypass work cannot hold back an older main-queue head. Renaming and a scoreboard keep every result right whatever order the two queues issue in (*Superscalar and Out-of-Order Execution*, section "Register Renaming"), and the commit buffer retires up to two instructions a cycle in program order, so exceptions stay precise.
 
 The slice table is trained as the program runs. When a load, a store address or a marked instruction dispatches, a producer table tells us which PC last wrote each of its address sources, and we write those PCs into the slice table. The next time round a loop those producers are marked, and they train their own producers in turn, so the slice grows backward by one level per iteration. Steering is a performance hint only. A wrong or missing mark changes the queue that an instruction waits in, never its result.
 
@@ -26,11 +26,11 @@ Pipeline
    * - Stage
      - Work
    * - D0
-     - The pair is taken from the front-end port and held in the input register.
+     - The pair is taken from the front-end port, with ``fe_valid[0]`` and ``fe_ready`` both high, and held in the input register.
    * - D1
      - The two PCs address their slice-table banks. The map table and the producer table are read, dependences inside the pair are resolved, and the writes that the pair in D2 is making (map table, free list, producer table and marks) are forwarded.
    * - D2
-     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes are chosen and registered for the banks. The pair waits here while a queue, the commit buffer or the free list has fewer than two free entries.
+     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes are chosen and registered for the banks. The pair waits here only for the room that it takes, which is the entries of each queue that it writes (a store writes one into each), one commit-buffer entry for each of its instructions and one free register for each instruction that writes a register, and each is checked for the number that the pair needs, 0, 1 or 2.
    * - I
      - Up to two instructions are selected against the scoreboard, the units and the request-buffer credits. Each one broadcasts its destination, so its consumers are ready in the next cycle.
    * - R
@@ -42,7 +42,7 @@ Pipeline
    * - C
      - Up to two done entries retire from the head of the commit buffer. Their old physical registers go back to the free list, and retired stores are released on ``lsu_commit``.
 
-Branches, JAL and JALR always go to the main queue, whatever their mark, so control transfers resolve in program order and only the oldest mispredict can reach the front end. An MDU operation issues from an ALU slot and leaves on the MDU port. The data half of a store also issues from an ALU slot, which passes its ``rs2`` to the store-data buffer. At most one MDU operation and one store-data half issue a cycle. Loads, store addresses and both fences go through the address pipe, so the LSU sees them in program order. ECALL, EBREAK and instructions flagged illegal or with a fetch fault are not executed, and they trap when they reach the head of the commit buffer.
+Branches, JAL and JALR always go to the main queue, whatever their mark, so control transfers resolve in program order and only the oldest mispredict can reach the front end. An MDU operation issues from an ALU slot and leaves on the MDU port. The data half of a store also issues from an ALU slot, which passes its ``rs2`` to the store-data buffer. At most one MDU operation and one store-data half issue a cycle. Loads, store addresses and both fences go through the address pipe, so the LSU sees them in program order. ECALL, EBREAK and instructions flagged illegal or with a fetch fault are not executed. Each takes a commit-buffer entry and nothing else, no queue entry, register or producer-table entry, no training candidate and no count in ``bypass_dispatched``, and it traps when it reaches the head of the commit buffer.
 
 Issue, the scoreboard update and the bypass select close in one cycle, because a dependent ALU operation must issue in the cycle after its producer. This is the wakeup and select loop of *Rethinking Dynamic Instruction Scheduling and Retirement for Efficient Microarchitectures*, section 2.2.2, cut down to four candidates. That loop runs from the queue heads across the register file to the ALUs and back. It is the hardest path in the block, so ``issue_select`` and ``scoreboard`` are designed and timed first. The three bypass sources are the two ALU result registers and the result register of write port 3, which carries load data and MDU results.
 
@@ -221,20 +221,22 @@ The slice table has 1,024 entries in 16 single-port ``fakeram7_64x28`` banks, ea
 
 A lookup hits when the word is valid and its tag matches. For example, PC 0x0000_120c reads row 8 of bank 3 and is marked when that word holds tag 0x00001 with its valid bit set.
 
-Each cycle the table serves the two lookups of the pair in D1 and up to two training writes. The writes are chosen in D2 and registered, so they reach the banks in the next cycle, together with the lookups of the pair two behind the one that trained. A single-port bank does one access a cycle, and a bank is given out in this order:
+Each cycle the table serves the two lookups of the pair in D1 and up to two training writes. A pair is looked up once, in the cycle in which it leaves D1, and chooses its training writes once, in the cycle in which it leaves D2, however long it waits. The writes are chosen in D2 and registered, so they reach the banks in the next cycle, together with the lookups of the pair two behind the one that trained. A single-port bank does one access a cycle, and a bank is given out in this order:
 
 1. The clearing sweep, while it runs, takes every bank.
-2. A training write whose PC equals the PC of a lookup in the same bank takes the bank, and that lookup is reported as marked.
-3. The lookup of slot 0, then the lookup of slot 1. When both lookups fall in one bank, slot 1 is steered as unmarked.
+2. A training write whose PC equals the PC of a lookup in the same bank takes the bank, and that lookup is reported as marked, for either slot.
+3. The lookup of slot 0, then the lookup of slot 1.
 4. Training writes, older candidate first.
 
-A training write that loses its bank is dropped and counted in ``training_dropped``. Rule 2 is there for short loops. In a tight loop the PC that a pair trains is often the PC that is being looked up in the same cycle, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow. In the loop of review finding 1 the pair two behind the loads is their own next instance, whose lookups fall in other banks, so the add is trained before its next lookup. Rule 2 covers a write whose PC is itself looked up by that pair, as with 0x218 in the third iteration of the loop under Learning a slice.
+A lookup that loses its bank reads as unmarked, and a training write that loses its bank is dropped and counted in ``training_dropped``. So when both lookups fall in one bank and no write carries either PC, slot 0 reads and slot 1 reads as unmarked. Of two writes in one bank, the younger writes and the older is dropped when only the younger has the PC of a lookup there. For example, a jump at 0x7010 and its target at 0x7050 make a pair whose PCs both fall in bank 4, in rows 0 and 1, since PC[5:2] is 4 for both. If a training write of 0x7050 reaches the banks with their lookups, the write takes bank 4 and writes row 1, 0x7050 is reported as marked, and 0x7010 reads as unmarked. Without that write, 0x7010 reads row 0 and 0x7050 reads as unmarked.
+
+Rule 2 is there for short loops. In a tight loop the PC that a pair trains is often the PC that is being looked up in the same cycle, in the same bank. If the lookup won, that write would be dropped on every iteration and the slice would never grow. In the loop of review finding 1 the pair two behind the loads is their own next instance, whose lookups fall in other banks, so the add is trained before its next lookup. Rule 2 covers a write whose PC is itself looked up by that pair, as with 0x218 in the third iteration of the loop under Learning a slice.
 
 Training candidates come from the producer table, which holds, for each of ``x1`` to ``x31``, PC[31:2] of the instruction that last wrote it at dispatch and whether that instruction was marked. A load or a store gives one candidate, the producer of its base register. A marked instruction gives the producer of each source that it reads. So a pair has at most four candidates for the two write slots, and they are taken oldest first: slot 0 before slot 1, and ``rs1`` before ``rs2``. A producer that was itself marked already has a valid entry, so it is not written again. A register with no producer since the last core reset gives no candidate. A flush leaves the producer table as it is, since a wrong-path producer can at worst train an entry that is never used.
 
 The macros have no reset, so the valid bits are cleared by a sweep. It starts when a core reset ends and on a COMMAND write, and it writes one row of every bank invalid each cycle, so the whole table in 64 cycles. During the sweep lookups miss, and training writes are dropped without being counted. The front-end port keeps accepting, and the instructions dispatched meanwhile are steered as unmarked.
 
-A bank's clock gate is enabled in a cycle in which the sweep runs, in which a registered training write falls in the bank, or in which the pair in D1 has a valid slot whose PC falls in the bank. We call such a slot a lookup candidate, and it counts whether or not the pair leaves D1 in that cycle. The chip enable asks more. A lookup takes the bank only when the pair advances and no sweep runs, slot 1 only when slot 0 is in another bank, and a write only when it wins the arbitration above. The clock enable leaves out the advance, which depends on whether D2 stalls, and the arbitration, and it comes from the same flops as the chip enable in the same cycle, so it is set whenever the chip enable is. For example, while D2 holds its pair, the pair in D1 keeps its banks' gates open with their chip enables low. Every bank, clocked or not, then keeps the word that it read for the pair in D2, which the compare still uses.
+A bank's clock gate is enabled in a cycle in which the sweep runs, in which a registered training write falls in the bank, or in which the pair in D1 has a valid slot whose PC falls in the bank. We call such a slot a lookup candidate, and it counts whether or not the pair leaves D1 in that cycle. The chip enable asks more. A lookup takes the bank only when the pair advances and it wins the order above, and a write only when it wins that order. The clock enable leaves out the advance, which depends on whether D2 stalls, and the arbitration, and it comes from the same flops as the chip enable in the same cycle, so it is set whenever the chip enable is. For example, while D2 holds its pair, the pair in D1 keeps its banks' gates open with their chip enables low. Every bank, clocked or not, then keeps the word that it read for the pair in D2, which the compare still uses.
 
 Commit buffer
 ~~~~~~~~~~~~~
@@ -274,7 +276,7 @@ Redirects, flushes and traps
 Mispredicts
 ~~~~~~~~~~~
 
-A branch is resolved in X. When it is mispredicted we send ``fe_redirect_valid`` with the correct next PC in the next cycle and set the redirect-pending bit. While the bit is set, ``fe_ready`` is low, and no later mispredict from X sends a redirect, so a younger branch on the wrong path cannot redirect the front end a second time. The older instructions keep executing. When the branch retires, the back end flushes: both queues, the request buffers and every younger commit-buffer entry are emptied, the map table is restored from the retirement map, the free list is rebuilt, and the bit is cleared. ``lsu_flush`` and ``mdu_flush`` are high for one cycle after the flush, and any response taken in the flush cycle or in the cycle with the flush outputs high is discarded.
+A branch is resolved in X. When it is mispredicted we send ``fe_redirect_valid`` with the correct next PC in the next cycle and set the redirect-pending bit. While the bit is set, ``fe_ready`` is low, and no later mispredict from X sends a redirect, so a younger branch on the wrong path cannot redirect the front end a second time. The older instructions keep executing. The back end flushes in the cycle after the branch retires, and nothing retires in that cycle: both queues, the request buffers and every younger commit-buffer entry are emptied, the map table is restored from the retirement map, the free list is rebuilt, and the bit is cleared. ``lsu_flush`` and ``mdu_flush`` are high for one cycle after the flush, which is the cycle after the ``fe_retire_valid`` that reports the branch, and any response taken in the flush cycle or in the cycle with the flush outputs high is discarded.
 
 A flush wins over a redirect in the same cycle. Say a trap at commit flushes in the cycle in which a younger branch resolves as mispredicted. If that branch still redirected, it would set the pending bit, it would never retire, and ``fe_ready`` would stay low for ever.
 
@@ -292,7 +294,7 @@ Stores and the flush
 
 A store is done only when the LSU has answered its address and has taken its data, with ``lsu_sdata_valid`` and ``lsu_sdata_ready`` both high. Data that is still in our own store-data buffer does not count. This lets a flush empty every request buffer. If a store could retire with its data still in our buffer, the flush would either lose a retired store's data or, if the buffer were kept, send a wrong-path store's data later.
 
-A store that retires is released on ``lsu_commit`` in the next cycle, and the LSU writes released stores to memory in order. ``lsu_commit`` takes effect before ``lsu_flush`` in the same cycle. The two meet whenever a store retires in the cycle in which a younger instruction flushes, as a mispredicted branch or a trap right behind it can. For example, a store and a mispredicted branch behind it retire together in cycle 40 and the flush follows in that cycle, so in cycle 41 ``lsu_commit`` releases the store while ``lsu_flush`` is high. The store has retired, so it must survive.
+A store that retires is released on ``lsu_commit`` in the next cycle, and the LSU writes released stores to memory in order. Nothing retires in a flush cycle, so ``lsu_commit`` is never high in a cycle with ``lsu_flush`` high, and a store is released at least a cycle before the ``lsu_flush`` that follows it. For example, a store and a mispredicted branch behind it retire together in cycle 77. Both show on ``fe_retire_valid`` and the store on ``lsu_commit`` in cycle 78, in which the back end flushes, and ``lsu_flush`` is high in cycle 79. The store has retired, so it survives.
 
 FENCE and FENCE.I
 ~~~~~~~~~~~~~~~~~
@@ -414,7 +416,7 @@ Issue latency
 
 An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. A store's data half likewise waits only for room in the store-data buffer. Only an MDU operation can wait for the other head, while older MDU operations take the MDU port first.
 
-These three cycles hold while D2 can move. D2 holds a pair while a queue, the commit buffer or the free list has fewer than two free entries, so a window full of long operations delays issue as well. The ``test=latency`` run keeps at most 40 instructions in flight at the front end, so no run measures port-to-issue time with a full window.
+These three cycles hold while D2 can move. D2 holds a pair only for the room that the pair takes, as the D2 row under Pipeline gives it, so an instruction waits there only while its own pair, which moves on whole, lacks room, and a window full of long operations delays issue as well. The ``test=latency`` run keeps at most 40 instructions in flight at the front end, so no run measures port-to-issue time with a full window.
 
 That leaves two cycles of the budget spare. We plan no stage in them now. If the wire to the far slice-table banks does not close within D1 and D2, a repeater stage can be added, and the latency table of the interface document then changes with it.
 
