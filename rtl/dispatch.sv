@@ -357,6 +357,10 @@ module dispatch
   assign allocate_count = {1'b0, rename_valid[0]} + {1'b0, rename_valid[1]};
 
   // D2: steering and queue entries
+  logic [1:0] fixed_main;
+  logic [1:0] fixed_bypass;
+  logic [1:0] movable;
+  logic [1:0] steered;
   logic [1:0] bound_main;
   logic [1:0] bound_bypass;
   logic [1:0] to_main;
@@ -376,7 +380,6 @@ module dispatch
     logic live;
     logic is_store;
     logic steerable;
-    logic steered;
     issue_control_t main_entry;
     issue_control_t bypass_entry;
     issue_payload_t entry_payload;
@@ -385,9 +388,12 @@ module dispatch
     assign live = entry.valid & ~entry.trap;
     assign is_store = (entry.unit == UNIT_STORE);
     assign steerable = (entry.unit == UNIT_ALU) | (entry.unit == UNIT_MDU);
-    assign steered = d2_mark[slot] & steer_enable;
-    assign bound_main[slot] = live & ((entry.unit == UNIT_BRANCH) | is_store | (steerable & ~steered));
-    assign bound_bypass[slot] = live & (~((entry.unit == UNIT_BRANCH) | steerable) | (steerable & steered));
+    assign steered[slot] = d2_mark[slot] & steer_enable;
+    assign fixed_main[slot] = live & ((entry.unit == UNIT_BRANCH) | is_store);
+    assign fixed_bypass[slot] = live & ~((entry.unit == UNIT_BRANCH) | steerable);
+    assign movable[slot] = live & steerable;
+    assign bound_main[slot] = fixed_main[slot] | (movable[slot] & ~steered[slot]);
+    assign bound_bypass[slot] = fixed_bypass[slot] | (movable[slot] & steered[slot]);
     assign to_main[slot] = d2_advance & bound_main[slot];
     assign to_bypass[slot] = d2_advance & bound_bypass[slot];
 
@@ -463,19 +469,35 @@ module dispatch
     assign candidate_pc[2 * slot + 1] = entry.producer2_pc;
   end
 
-  // D2 waits only for the entries that its pair takes
-  logic main_short;
-  logic bypass_short;
+  // D2 waits only for the entries that its pair takes. The marks come late from the banks, so the stall is formed
+  // for each way the pair can be steered and the marks select one.
+  logic [3:0] stall_if_steered;
+  logic [3:0] advance_if_steered;
   logic commit_short;
   logic free_short;
 
-  assign main_short = (&bound_main) ? ~main_room_for_two : ((|bound_main) & ~main_room_for_one);
-  assign bypass_short = (&bound_bypass) ? ~bypass_room_for_two : ((|bound_bypass) & ~bypass_room_for_one);
   assign commit_short = d2[1].valid ? ~commit_room_for_two : ~commit_room_for_one;
   assign free_short = (&d2_writes) ? ~free_room_for_two : ((|d2_writes) & ~free_room_for_one);
-  assign d2_stall = main_short | bypass_short | commit_short | free_short;
+
+  always_comb begin
+    for (int choice = 0; choice < 4; choice++) begin
+      logic [1:0] main_need;
+      logic [1:0] bypass_need;
+      logic main_short;
+      logic bypass_short;
+
+      main_need = fixed_main | (movable & ~2'(choice));
+      bypass_need = fixed_bypass | (movable & 2'(choice));
+      main_short = (&main_need) ? ~main_room_for_two : ((|main_need) & ~main_room_for_one);
+      bypass_short = (&bypass_need) ? ~bypass_room_for_two : ((|bypass_need) & ~bypass_room_for_one);
+      stall_if_steered[choice] = main_short | bypass_short | commit_short | free_short;
+      advance_if_steered[choice] = skid_valid & ~(d2_valid & stall_if_steered[choice]);
+    end
+  end
+
+  assign d2_stall = stall_if_steered[steered];
   assign d2_advance = d2_valid & ~d2_stall;
-  assign d1_advance = skid_valid & ~(d2_valid & d2_stall);
+  assign d1_advance = advance_if_steered[steered];
 
   // Queue writes, packed from port 0
   always_comb begin

@@ -47,48 +47,63 @@ module slice_bank
     end
   end
 
-  // Arbitration
-  assign write_made[0] = write_here[0] & (~lookup_any | write_same[0]);
-  assign write_made[1] = write_here[1] & ~write_made[0] & (~lookup_any | write_same[1]);
-  assign write_dropped = write_here & ~write_made;
-
+  // Arbitration, both ways. D1's advance depends on the marks that D2 reads from the banks, so it arrives late, and
+  // it only selects between the outcome with the pair's lookups and the outcome without them.
+  logic [1:0] made_with_lookups;
+  logic [1:0] made_without_lookups;
   logic [1:0] lookup_read;
+
+  assign made_with_lookups[0] = write_here[0] & (~lookup_any | write_same[0]);
+  assign made_with_lookups[1] = write_here[1] & ~made_with_lookups[0] & (~lookup_any | write_same[1]);
+  assign made_without_lookups[0] = write_here[0];
+  assign made_without_lookups[1] = write_here[1] & ~write_here[0];
+  assign write_made = lookup_request ? made_with_lookups : made_without_lookups;
+  assign write_dropped = write_here & ~write_made;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      forced[slot] = lookup_here[slot] & ((write_made[0] & same_pc[0][slot]) | (write_made[1] & same_pc[1][slot]));
+      forced[slot] = lookup_here[slot] & ((made_with_lookups[0] & same_pc[0][slot]) | (made_with_lookups[1] & same_pc[1][slot]));
     end
   end
 
-  assign lookup_read[0] = lookup_here[0] & ~(|write_made);
-  assign lookup_read[1] = lookup_here[1] & ~(|write_made) & ~lookup_here[0];
+  assign lookup_read[0] = lookup_here[0] & ~(|made_with_lookups);
+  assign lookup_read[1] = lookup_here[1] & ~(|made_with_lookups) & ~lookup_here[0];
 
   // Macro pins
   logic chip_enable;
   logic write_enable;
   logic [5:0] address;
+  logic [5:0] address_with_lookups;
+  logic [5:0] address_without_lookups;
   logic [27:0] write_data;
   // Bits 27 to 21 of a word are always zero and never read
   // verilator lint_off UNUSEDSIGNAL
   logic [27:0] read_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [29:4] written_pc;
+  logic [29:4] written_pc_with_lookups;
+  logic [29:4] written_pc_without_lookups;
 
-  assign written_pc = write_made[0] ? write_pc[0][29:4] : write_pc[1][29:4];
-  assign chip_enable = sweep_active | lookup_any | (|write_made);
-  assign write_enable = sweep_active | (|write_made);
+  assign written_pc_with_lookups = made_with_lookups[0] ? write_pc[0][29:4] : write_pc[1][29:4];
+  assign written_pc_without_lookups = write_here[0] ? write_pc[0][29:4] : write_pc[1][29:4];
+  assign written_pc = lookup_request ? written_pc_with_lookups : written_pc_without_lookups;
+  assign chip_enable = sweep_active | (|write_here) | (lookup_request & lookup_any);
+  assign write_enable = sweep_active | (lookup_request ? (|made_with_lookups) : (|write_here));
 
   always_comb begin
     if (sweep_active) begin
-      address = sweep_row;
-    end else if (|write_made) begin
-      address = written_pc[9:4];
+      address_with_lookups = sweep_row;
+    end else if (|made_with_lookups) begin
+      address_with_lookups = written_pc_with_lookups[9:4];
     end else if (lookup_here[0]) begin
-      address = lookup_pc[0][9:4];
+      address_with_lookups = lookup_pc[0][9:4];
     end else begin
-      address = lookup_pc[1][9:4];
+      address_with_lookups = lookup_pc[1][9:4];
     end
   end
+
+  assign address_without_lookups = sweep_active ? sweep_row : written_pc_without_lookups[9:4];
+  assign address = lookup_request ? address_with_lookups : address_without_lookups;
 
   // Clock enable. It is taken from the same flops as the chip enable, without D1's advance and the arbitration,
   // so it is set in every cycle of an access and in a few cycles without one.

@@ -65,8 +65,8 @@ module slice_table
   logic [1:0][1:0] same_pc;
 
   assign lookup_candidate = lookup_valid & {2{lookup_present}};
-  assign lookup_active[0] = lookup_request & lookup_valid[0] & ~sweep_active;
-  assign lookup_active[1] = lookup_request & lookup_valid[1] & ~sweep_active;
+  // A lookup reaches its bank only when the pair advances, which each bank applies last
+  assign lookup_active = lookup_valid & {2{~sweep_active}};
   assign write_active = write_valid_q & {2{~sweep_active}};
 
   for (genvar write = 0; write < 2; write++) begin : gen_same_write
