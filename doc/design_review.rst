@@ -34,8 +34,8 @@ Findings of the review
    * - 3
      - Setting ``PHYS_REGS`` from the cell count alone can break the rate. Renaming holds 12 registers at two instructions a cycle, so at 40 only 9 are free and ALU code runs at 1.5 a cycle.
      - high
-     - ``PHYS_REGS`` is chosen within 44 to 64. The rate is measured on independent ALU code, and on load-heavy code the count sets the window.
-     - ``test=workload``, which gives ``bench_sustained_ipc`` at the chosen count of 46. Passes, and the figure meets its floor.
+     - ``PHYS_REGS`` is chosen within 44 to 64. The rate is measured on independent ALU code, on load and ALU pairs and on store and ALU pairs.
+     - ``test=workload``, which gives ``bench_sustained_ipc`` at the chosen count of 46. Passes, but the figure, the rate of the store pairs, misses its floor, and the load pairs run below two as well. The miss is listed in tb/pending.
    * - 4
      - Registering a received ready, or reading a neighbour's readiness at issue, loses or doubles transfers. An ``axi_rready`` seen a cycle late gives a second read beat. An LSU that drops its ready after two loads have issued leaves the second load nowhere to go, because R and X cannot stall. An MDU result that loses write port 3 has the same problem.
      - high

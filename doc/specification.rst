@@ -416,7 +416,7 @@ Issue latency
 
 An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. A store's data half likewise waits only for room in the store-data buffer. Only an MDU operation can wait for the other head, while older MDU operations take the MDU port first.
 
-These three cycles hold while D2 can move. D2 holds a pair only for the room that the pair takes, as the D2 row under Pipeline gives it, so an instruction waits there only while its own pair, which moves on whole, lacks room, and a window full of long operations delays issue as well. The ``test=latency`` run keeps at most 40 instructions in flight at the front end, so no run measures port-to-issue time with a full window.
+These three cycles hold while D2 can move. D2 holds a pair only for the room that the pair takes, as the D2 row under Pipeline gives it, so an instruction waits there only while its own pair, which moves on whole, lacks room, and a window full of long operations delays issue as well. The ``test=latency`` run measures port-to-issue time with one queue full of waiting instructions and the other empty, both ways round, but it never fills the commit buffer or the free list.
 
 That leaves two cycles of the budget spare. We plan no stage in them now. If the wire to the far slice-table banks does not close within D1 and D2, a repeater stage can be added, and the latency table of the interface document then changes with it.
 
@@ -449,7 +449,7 @@ Physical registers and throughput
      - 5
      - 2
 
-Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, and its floor and result are given under Test plan.
+Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. At 46, on independent pairs of a load and an ALU operation with an LSU that answers in the next cycle, the ``test=workload`` run measures 1.78 a cycle. Independent pairs of a store and an ALU operation run at 1.36 a cycle at any count, since the store's two halves and the ALU operation need three issue slots of the two. The rate on independent code is measured by the ``test=workload`` run as ``bench_sustained_ipc``, and its floor and result are given under Test plan.
 
 The plan was 48, to be moved toward whichever count brings the first synthesis nearest 50,000 cells. The flow's synthesis gave 66,688 cells at 48 (run ``synth_phys48`` in runs/), so every count in range lies above 50,000 and the smallest is nearest. At 44, though, the ``test=latency`` run, which keeps divides in flight while it times loads, measured an issue latency of 19 cycles, far over the limit, because D2 waited for free registers (run ``phys_regs``). At 45 and 46 it measured the pipeline's three cycles, as at 48. We use 46, one register above the smallest count that meets the latency limit, and each register saved from 48 is about 140 cells.
 
@@ -546,11 +546,11 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - Run
      - What it checks beyond the common checks
    * - ``test=workload``
-     - Independent ALU code in a loop, at the chosen ``PHYS_REGS``. Prints ``FIGURE sustained_ipc`` over the steady window, and gives the activity for power.
+     - Three steady windows of independent code at the built ``PHYS_REGS``, with an LSU that takes every request and store-data transfer at once and answers in the next cycle: ALU code, pairs of a load and an ALU operation, and pairs of a store and an ALU operation. Prints each window's rate and ``FIGURE sustained_ipc``, the lowest of them, without failing on it. The whole run gives the activity for power.
    * - ``test=latency``
-     - Loads into an empty bypass queue beside ready ALU work and divide chains in the main queue. Prints ``FIGURE issue_latency``, the worst port-to-issue time of those loads.
+     - Loads into an empty bypass queue beside ready ALU work and divide chains in the main queue. Then four phases, each behind a load that the LSU keeps back for 120 cycles. In two, 15 and then 16 branches that wait for that load fill the main queue, and loads follow for the empty bypass queue. In the other two, 15 and then 16 stores whose address halves wait for it fill the bypass queue, and ``mul``, ``mulh``, ``mulhsu`` and ``mulhu`` follow for the empty main queue. Prints ``FIGURE issue_latency``, the worst port-to-issue time of all these samples, and fails on any sample over 5 cycles.
    * - ``test=pointer_chase``
-     - The loop of review finding 1, the loop under Learning a slice, slices spread over all 16 banks and over several rows and pages, 32 same-PC loops (one for each bank and lookup slot) and a loop with two writes in one bank. The counters ``retired``, ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are read at 117 checkpoints, and their differences are compared exactly with the model's slice table. The 2 windows in which a lookup can take a write's bank are checked on the retire count only.
+     - The loop of review finding 1, the loop under Learning a slice, slices spread over all 16 banks and over several rows and pages, 32 same-PC loops (one for each bank and lookup slot) and a loop with two writes in one bank, and six iterations of a loop from a cleared table whose jump and its target share bank 4, so that the target is trained by rule 2 of the bank order. The counters ``retired``, ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are read at 118 checkpoints, and their differences are compared exactly with the model's slice table. The last loop must give 15, 10 and 0. The 2 windows in which a lookup can take a write's bank are checked on the retire count only.
    * - ``test=pointer_chase_unsteered``
      - The same program with steering and training off. The bypass count is exact in every window.
    * - ``test=mispredict_trap``
@@ -560,7 +560,7 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - ``test=fence_order``
      - A ``sw`` whose data waits on a slow load, then FENCE and ``lw``, with FENCE.I variants.
    * - ``test=dependent_pairs``
-     - Back-to-back pairs that write and read ``a0``, inside a pair and between pairs.
+     - Back-to-back pairs that write and read ``a0``, inside a pair and between pairs, and pairs that read a result of the second ALU two pairs after it.
    * - ``test=core_reset +seed=8``
      - A core reset with loads, stores and divides in flight. Every reset-cycle port rule, counters reading 0 and STATUS bit 1 set during the reset, a pair offered in the first cycle after it taken and completed, and the sweep that follows.
    * - ``test=axi_reset +seed=9``
@@ -570,7 +570,7 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - ``test=random +seed=11``
      - 300 generated instructions of every kind, with traps of every cause and random back-pressure. The second half runs at a far page.
 
-The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,coverage,mutants``, passes all 16 bench items on the release 1.1 RTL of commit 51c3a4d with ``PHYS_REGS`` at 46, and gives the figures below. The mutants that survive are those that survived on release 1.0's RTL.
+The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,coverage,mutants``, passes all 16 bench items on the RTL frozen at commit 8398486, with ``PHYS_REGS`` at 46, and gives the figures below. ``bench_sustained_ipc`` misses its floor, and the miss is listed in tb/pending.
 
 .. list-table::
    :header-rows: 1
@@ -579,13 +579,13 @@ The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,covera
      - Result
      - Bar
    * - ``bench_sustained_ipc``
-     - 2
-     - at least 1.98
+     - 1.362, from 2.000 on ALU code, 1.778 on load pairs and 1.362 on store pairs
+     - at least 1.98, missed
    * - ``bench_max_issue_latency``
      - 3 cycles
      - at most 5 cycles
    * - Lines and branches covered
-     - 900 of 900 lines, 345 of 345 branches
+     - 918 of 918 lines, 363 of 363 branches
      - 90%
    * - Mutants caught over all modules
      - 29 of 30
@@ -597,10 +597,9 @@ The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,covera
 Only the latency run prints ``issue_latency``, so ``bench_issue_latency`` and ``bench_max_issue_latency`` are the same figure. The bench misses these mutants:
 
 * Keeping an MDU response that is taken in the cycle with ``mdu_flush`` high. Its only effect at the ports is on ``fe_redirect_pc`` while ``fe_redirect_valid`` is low, which the interface leaves undefined.
-* Forcing the clock-gate enable of counter 0 on. This is equivalent, since with no event the counter only adds zero.
 * Reloading the counter snapshot in every AXI cycle. It shows only past 2\ :sup:`32` events, which no short run reaches.
 
-The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run does not cover a full window, as told under Issue latency. Sign-off's gate-level simulation ran every bench run on the synthesized netlist and on the netlist of the clock-tree database, from three random starts and from all ones, and all 24 passed (run ``backend_full``). It has not yet run on the routed netlist, nor on any netlist of release 1.1.
+The bench does not check counters past 2\ :sup:`24` and 2\ :sup:`32` events, output values while their valid is low, slice training across flushes exactly, or scan mode. The latency run fills one queue at a time, but not the commit buffer or the free list, as told under Issue latency. Sign-off's gate-level simulation ran every bench run on the synthesized netlist and on the netlist of the clock-tree database, from three random starts and from all ones, and all 24 passed (run ``backend_full``). It has not yet run on the routed netlist, nor on any netlist of release 1.1.
 
 The clock-gate mutant check, ``make check-gate-mutants``, builds the bench in Verilator on copies of the RTL and runs ``test=pointer_chase`` with three slice-table clock enables: the released one, one without the training-write term and one without the sweep term. The released enable passes, and both mutants stop on the assertion in ``sram_64x28``. The check then runs both mutants again with the assertion removed, and prints what the bench's own checks make of them without judging it. Without the write term, a lost training write is still counted, so the slice never grows, and the bench fails at checkpoint 1 with 90 bypass dispatches and 90 training writes against the model's 150 and 30. Without the sweep term, the bench passes. This is a weakness of the bench: no check of ``test=pointer_chase`` sees a sweep that leaves the table as it was, and only the assertion catches that mutant, so a gate-level run of that test would not. The other runs were not tried on it. ``make check-gate-mutants-fails`` runs the check on a copy whose assertion always holds and requires it to fail, and it does, on the write mutant, which runs to the end.
 

@@ -36,6 +36,12 @@ RECORD_START = 10
 RECORD_PREDICTOR = 11
 RECORD_IGNORE = 12
 RECORD_CHECKPOINT = 13
+RECORD_BURST = 14
+
+# Latency phases
+PHASE_PAUSE = 0
+PHASE_LOADS = 1
+PHASE_MDU = 2
 CHECKPOINT_LIMIT = 160
 
 DATA_REGISTERS = ["t0", "t1", "t2", "a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7",
@@ -72,41 +78,79 @@ def random_data(rng, start, end):
 
 
 # Programs
-def workload():
-    rng = random.Random(1)
-    iterations = 80
+def independent_operation(rng, registers, recent):
+    """One ALU operation on the given registers that reads none of the last six written."""
     operations = ["add", "sub", "sll", "slt", "sltu", "xor", "srl", "sra", "or", "and",
                   "addi", "slti", "sltiu", "xori", "ori", "andi", "slli", "srli", "srai", "lui"]
+    name = rng.choice(operations)
+    rd = rng.choice(registers)
+    sources = [register for register in registers if register not in recent[-6:]]
+    recent.append(rd)
+    if name == "lui":
+        return ("lui", rd, rng.getrandbits(20))
+    if name in ("slli", "srli", "srai"):
+        return (name, rd, rng.choice(sources), rng.randint(0, 31))
+    if name in IMMEDIATE_OPERATIONS:
+        return (name, rd, rng.choice(sources), rng.randint(-2048, 2047))
+    return (name, rd, rng.choice(sources), rng.choice(sources))
+
+
+def workload():
+    """Three loops of 64 on independent code: ALU operations alone, then loads and then stores off x0, each
+    paired with an ALU operation. The loads write x1 to x8 and the stores send them, while the ALU operations
+    use x9 to x28, so no instruction of a loop waits for another.
+    """
+    rng = random.Random(1)
+    alu_iterations = 80
+    memory_iterations = 24
     items = clear_registers()
     for register in range(1, 29):
         items.append(("li", f"x{register}", random_word(rng)))
-    items.append(("li", "t4", iterations))
+    items.append(("li", "t4", alu_iterations))
     items.append(("nop",))
-    items.append("loop:")
+    items.append("alu_loop:")
     body = [("addi", "t4", "t4", -1)]
     recent = ["x29"]
+    everything = [f"x{register}" for register in range(1, 29)]
     while len(body) < 62:
-        name = rng.choice(operations)
-        rd = f"x{rng.randint(1, 28)}"
-        sources = [f"x{register}" for register in range(1, 29) if f"x{register}" not in recent[-6:]]
-        if name == "lui":
-            body.append(("lui", rd, rng.getrandbits(20)))
-        elif name in ("slli", "srli", "srai"):
-            body.append((name, rd, rng.choice(sources), rng.randint(0, 31)))
-        elif name in IMMEDIATE_OPERATIONS:
-            body.append((name, rd, rng.choice(sources), rng.randint(-2048, 2047)))
-        else:
-            body.append((name, rd, rng.choice(sources), rng.choice(sources)))
-        recent.append(rd)
+        body.append(independent_operation(rng, everything, recent))
     items += body
     items.append(("nop",))
-    items.append(("bne", "t4", "zero", "loop"))
+    items.append(("bne", "t4", "zero", "alu_loop"))
+
+    # Load and ALU pairs, then store and ALU pairs
+    arithmetic = [f"x{register}" for register in range(9, 29)]
+    for kind, base in (("load", 0x400), ("store", 0x500)):
+        items.append(("li", "t4", memory_iterations))
+        items.append(("nop",))
+        items.append(f"{kind}_loop:")
+        recent = ["x29"]
+        body = [("addi", "t4", "t4", -1), independent_operation(rng, arithmetic, recent)]
+        for number in range(30):
+            value = f"x{1 + number % 8}"
+            if kind == "load":
+                body.append(("lw", value, base + 4 * number, "zero"))
+            else:
+                body.append(("sw", value, base + 4 * number, "zero"))
+            body.append(independent_operation(rng, arithmetic, recent))
+        items += body
+        items.append(("nop",))
+        items.append(("bne", "t4", "zero", f"{kind}_loop"))
     items += dump()
     program = Program(items + HANDLER)
-    prologue = (program.labels["loop"]) // 4
-    window = (prologue + 2 * 64, prologue + (iterations - 1) * 64)
-    return {"programs": [program], "data": {}, "window": window,
-            "note": "independent ALU code in a loop of 64, 80 iterations"}
+
+    # Steady windows from the third iteration to the start of the last, in retire counts
+    trace = Machine(program.image, {}).run(program.origin)
+    pcs = [entry["pc"] for entry in trace.commits]
+    windows = []
+    for kind, (label, iterations) in enumerate([("alu_loop", alu_iterations), ("load_loop", memory_iterations),
+                                                ("store_loop", memory_iterations)], start=1):
+        positions = [index for index, pc in enumerate(pcs) if pc == program.labels[label]]
+        assert len(positions) == iterations
+        windows.append((positions[2], positions[iterations - 1], kind))
+    return {"programs": [program], "data": {}, "windows": windows,
+            "note": f"independent code in loops of 64: ALU alone {alu_iterations} iterations, "
+                    f"load and ALU pairs and store and ALU pairs {memory_iterations} iterations each"}
 
 
 def latency():
@@ -153,11 +197,54 @@ def latency():
             items.append(("lw", "zero", 4 * rng.randint(0, 255), "s1"))
         items.append(("addi", "a0", "a0", 0x7FF))
         items.append(("slli", "a0", "a0", 20))
+
+    # One queue full of waiting instructions and the other empty, both ways round
+    slow_values = {}
+    phases = []
+    items.append(("li", "s2", SLOW_BASE))
+    for number, (kind, waiting) in enumerate([(PHASE_LOADS, 15), (PHASE_LOADS, 16), (PHASE_MDU, 15), (PHASE_MDU, 16)]):
+        name = f"phase_{number}"
+        slow = 0x10 * number
+        items += [f"{name}:", ("lw", "t0", slow, "s2"), ("nop",)]
+        if kind == PHASE_LOADS:
+            # Branches that wait for the slow load fill the main queue, loads off x0 meet the empty bypass queue
+            for branch in range(waiting):
+                items += [f"{name}_wait_{branch}:", ("bne", "t0", "t0", (f"{name}_wait_{branch}", 8))]
+            for load, register in enumerate(["t1", "t2", "s0", "s1"]):
+                items.append(("lw", register, 0x580 + 0x20 * number + 4 * load, "zero"))
+        else:
+            # Store addresses that wait for the slow load fill the bypass queue while their data halves leave,
+            # then MDU operations with ready operands meet the empty main queue
+            slow_values[slow] = 0x0001_0600 + 0x40 * number
+            items += [("sb", "zero", byte, "t0") for byte in range(waiting)]
+            if waiting % 2:
+                items.append(("nop",))
+            items.append(f"{name}_mdu:")
+            for operation, register in zip(["mul", "mulh", "mulhsu", "mulhu"], ["t1", "t2", "s0", "s1"]):
+                items += [(operation, register, "a2", "a3"), ("nop",)]
+        phases.append((name, kind, waiting))
+        items.append(f"{name}_end:")
     items += dump()
     program = Program(items + HANDLER)
     data = random_data(rng, 0x0001_0000, 0x0001_0800)
-    return {"programs": [program], "data": data,
-            "note": "loads into an empty bypass queue beside busy ALU code and divide chains"}
+    for offset, value in slow_values.items():
+        data[(SLOW_BASE + offset - DATA_BASE) >> 2] = value
+
+    # Each phase starts once the block has drained, and the MDU operations follow a pause
+    trace = Machine(program.image, data).run(program.origin)
+    assert not trace.flushes
+    pcs = [entry["pc"] for entry in trace.commits]
+    bursts = []
+    for name, kind, waiting in phases:
+        start = pcs.index(program.labels[name])
+        end = pcs.index(program.labels[f"{name}_end"])
+        bursts.append({"start": start, "end": end, "pause": 4, "drain": 1, "kind": kind, "waiting": waiting})
+        if kind == PHASE_MDU:
+            bursts.append({"start": pcs.index(program.labels[f"{name}_mdu"]), "end": end, "pause": 24, "drain": 0,
+                           "kind": PHASE_PAUSE, "waiting": 0})
+    return {"programs": [program], "data": data, "bursts": bursts,
+            "note": "loads into an empty bypass queue beside busy ALU code and divide chains, "
+                    "and each queue empty while the other is full of waiting instructions"}
 
 
 def entry(name, head, setup):
@@ -362,7 +449,35 @@ def double_write_loop(address, iterations, following):
     ]
 
 
-def slice_checkpoints(case, heads, margin=2):
+def bank_order_loop(following):
+    """A jump and the producer of a load's base in one bank, the producer trained as the pair looks it up.
+
+    The loop runs at page 0x00011 so that the jump's link is a data address, and every PC falls in the same
+    bank and row as it would at page 0x00007: the pair (0x1_1010, 0x1_1050) looks up bank 4 twice. From the
+    second iteration on, the load at the loop head trains 0x1_1050 in the cycle in which that pair is looked up,
+    so the write takes bank 4 by rule 2 and 0x1_1050 is marked, while the jump loses its lookup.
+    x7 counts six iterations. The loads write x0, which leaves their training as it is and keeps the free list
+    from holding dispatch, so the pairs are taken in consecutive cycles.
+    """
+    return entry("bank_order", 0x0001_1000, [("li", "x5", 0x0001_1050), ("li", "x7", 6), ("lui", "x9", 0x10)]) + [
+        ("lw", "x0", 0, "x9"),
+        ("addi", "x7", "x7", -1),
+        ("nop",),
+        ("nop",),
+        ("jalr", "x2", "x5", 0, ("predict", "bank_order_producer")),
+        ("org", 0x0001_1050),
+        "bank_order_producer:",
+        ("lui", "x9", 0x10),
+        ("lw", "x0", 0x10, "x2"),
+        "bank_order_branch:",
+        ("bne", "x7", "zero", "bank_order_loop"),
+        ("loop_predictor", "bank_order_branch", 5),
+        "bank_order_exit:",
+        ("j", following),
+    ]
+
+
+def slice_checkpoints(case, heads, margin=2, whole=()):
     """Front-end pauses around the steady iterations of each loop, and the counts expected between them.
 
     The front end stops before each loop, before its first steady iteration
@@ -371,7 +486,10 @@ def slice_checkpoints(case, heads, margin=2):
     iteration has the same events in the model. Its window from margin
     iterations later must be exact, and so is every other window in which
     no lookup can take a training write's bank. A window with such a write
-    is checked only on its retire count.
+    is checked only on its retire count. A loop named in whole, with the
+    label after its last iteration, is checked over all its iterations
+    instead: the bench clears the slice table at the pause before its head,
+    and the window that ends after it must be exact.
     """
     image, predictors = merge_images(*case["programs"])
     program = case["programs"][0]
@@ -379,7 +497,6 @@ def slice_checkpoints(case, heads, margin=2):
     assert not trace.flushes
     pcs = [entry["pc"] for entry in trace.commits]
     steered = SliceModel(image, pcs).run()
-    plain = SliceModel(image, pcs, steer=False, train=False).run()
 
     def sums(events, first, last):
         total = {"bypass": 0, "written": 0, "dropped": 0, "conflicts": 0}
@@ -399,18 +516,29 @@ def slice_checkpoints(case, heads, margin=2):
         first = settled + margin
         last = len(positions) - 1
         assert last - first >= 4, f"{head} has too few steady iterations"
-        pauses += [(positions[0], False), (positions[first], False), (positions[last], True)]
+        pauses += [(positions[0], False, False), (positions[first], False, False), (positions[last], True, False)]
 
+    # A whole loop from a cleared table: a sweep at its head, and its window ends after its last iteration
+    for head, exit_label in whole:
+        start = pcs.index(program.labels[head])
+        end = pcs.index(program.labels[exit_label])
+        assert start % 2 == 0 and end % 2 == 0, f"{head} starts or ends inside a pair"
+        pauses += [(start, False, True), (end, True, False)]
+    pauses.sort()
+
+    sweeps = [position for position, _, sweep in pauses if sweep]
+    steered = SliceModel(image, pcs, sweeps=sweeps).run()
+    plain = SliceModel(image, pcs, steer=False, train=False).run()
     checkpoints = []
     previous = 0
-    for position, steady in pauses:
+    for position, steady, sweep in pauses:
         window = sums(steered, previous, position)
         if steady:
             assert window["conflicts"] == 0, f"a lookup can take a training write before {position}"
         checkpoints.append({"position": position, "exact": window["conflicts"] == 0, "bypass": window["bypass"],
                             "plain": sums(plain, previous, position)["bypass"],
                             "written": window["written"], "dropped": window["dropped"],
-                            "retired": position - previous})
+                            "retired": position - previous, "sweep": 1 if sweep else 0})
         previous = position
     assert len(checkpoints) <= CHECKPOINT_LIMIT
     return checkpoints
@@ -441,14 +569,16 @@ def pointer_chase():
         address = page | (row << 6) | (((bank - slot) % 16) << 2)
         following = f"same_pc_{number + 1}" if number + 1 < len(meetings) else "double_write"
         items += same_pc_loop(number, address, orders[order], same_pc_iterations, following)
-    items += double_write_loop(0x0BAD_0D90, same_pc_iterations, "finish")
+    items += double_write_loop(0x0BAD_0D90, same_pc_iterations, "bank_order")
+    items += bank_order_loop("finish")
     items += [("org", 0x300), "finish:"] + dump()
     program = Program(items + HANDLER)
     heads = ["sweep_0_loop", "sweep_1_loop", "spread_a_loop", "spread_b_loop", "chase_loop", "example_loop"]
     heads += [f"same_pc_{number}_loop" for number in range(len(meetings))] + ["double_write_loop"]
     case = {"programs": [program], "data": data,
-            "note": "slice training on register sweeps, spread slices, pointer chasing, same-PC meetings and double writes"}
-    case["checkpoints"] = slice_checkpoints(case, heads)
+            "note": "slice training on register sweeps, spread slices, pointer chasing, same-PC meetings, double writes "
+                    "and two lookups in one bank against a write"}
+    case["checkpoints"] = slice_checkpoints(case, heads, whole=[("bank_order_loop", "bank_order_exit")])
     return case
 
 
@@ -653,6 +783,12 @@ def dependent_pairs():
             [taken + ":", ("addi", "t1", "t0", 1), ("jal", "ra", following)],
             [following + ":", ("addi", "t1", "t1", 1), ("addi", "t1", "t1", 1)],
             [("addi", "t1", "t1", 1), ("slli", "t2", "t1", 3)],
+            [("addi", "s3", "s3", 1), ("addi", "s2", "s2", 3)],
+            [("addi", "s4", "s4", 1), ("addi", "s5", "s5", 5)],
+            [("add", "s3", "s2", "s3"), ("add", "s4", "s4", "s2")],
+            [("addi", "s2", "s2", 7), ("xor", "s5", "s5", "s3")],
+            [("addi", "s4", "s4", 1), ("addi", "s3", "s3", 1)],
+            [("sub", "s5", "s5", "s2"), ("or", "s4", "s4", "s5")],
         ]
 
     for round_number in range(3):
@@ -965,15 +1101,18 @@ def trace_records(trace, start, case, image):
     shadows = shadow_branches(image, trace.commits)
     records.append(record(RECORD_COUNTS, trace.retired | (trace.traps << 32) | (trace.mispredicts << 48)
                           | ((1 if shadows == 0 else 0) << 64) | (trace.memory_operations << 80)))
-    if "window" in case:
-        records.append(record(RECORD_WINDOW, case["window"][0] | (case["window"][1] << 32)))
+    for begin, end, kind in case.get("windows", []):
+        records.append(record(RECORD_WINDOW, begin | (end << 32) | (kind << 64)))
     if "ignore" in case:
         records.append(record(RECORD_IGNORE, case["ignore"][0] | (case["ignore"][1] << 32)))
+    for burst in case.get("bursts", []):
+        records.append(record(RECORD_BURST, burst["start"] | (burst["end"] << 20) | (burst["pause"] << 40)
+                              | (burst["drain"] << 56) | (burst["kind"] << 57) | (burst["waiting"] << 61)))
     for checkpoint in case.get("checkpoints", []):
         records.append(record(RECORD_CHECKPOINT, checkpoint["position"] | (checkpoint["exact"] << 20)
                               | (checkpoint["bypass"] << 21) | (checkpoint["plain"] << 37)
                               | (checkpoint["written"] << 53) | (checkpoint["dropped"] << 69)
-                              | (checkpoint["retired"] << 85)))
+                              | (checkpoint["retired"] << 85) | (checkpoint["sweep"] << 101)))
     return records
 
 

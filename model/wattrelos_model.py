@@ -13,6 +13,9 @@ HANDLER_PC = 0x800
 DATA_BASE = 0x0001_0000
 DATA_WORDS = 4096
 DATA_END = DATA_BASE + 4 * DATA_WORDS
+# Addresses off x0: the LSU decodes address bits 13:2 alone, so these are the data words from 0x0001_0400
+LOW_BASE = 0x0000_0400
+LOW_END = 0x0000_0800
 SLOW_BASE = 0x0001_3000
 SLOW_END = 0x0001_3100
 DUMP_BASE = 0x0001_3800
@@ -468,9 +471,15 @@ def lsu_fault(kind, size, address):
     length = ACCESS_BYTES[size]
     if address % length:
         return (CAUSE_LOAD_MISALIGNED if kind == LSU_LOAD else CAUSE_STORE_MISALIGNED, address)
-    if address < DATA_BASE or address + length > DATA_END:
+    inside = DATA_BASE <= address and address + length <= DATA_END
+    low = LOW_BASE <= address and address + length <= LOW_END
+    if not (inside or low):
         return (CAUSE_LOAD_FAULT if kind == LSU_LOAD else CAUSE_STORE_FAULT, address)
     return None
+
+
+def word_index(address):
+    return (address >> 2) % DATA_WORDS
 
 
 class Memory:
@@ -479,7 +488,7 @@ class Memory:
 
     def read(self, address, size):
         length = ACCESS_BYTES[size]
-        word = self.words.get((address - DATA_BASE) >> 2, 0)
+        word = self.words.get(word_index(address), 0)
         shift = 8 * (address & 3)
         value = (word >> shift) & ((1 << (8 * length)) - 1)
         if size in (0, 1) and value >> (8 * length - 1):
@@ -488,7 +497,7 @@ class Memory:
 
     def write(self, address, size, data):
         length = ACCESS_BYTES[size]
-        index = (address - DATA_BASE) >> 2
+        index = word_index(address)
         shift = 8 * (address & 3)
         mask = ((1 << (8 * length)) - 1) << shift
         word = self.words.get(index, 0)
@@ -726,11 +735,26 @@ def register_use(uop):
     return uses1, uses2, writes
 
 
-def pair_lookups(pcs):
-    """The PCs that a pair looks up: slot 1 only when its bank differs from slot 0's."""
-    if len(pcs) == 2 and slice_bank(pcs[1]) != slice_bank(pcs[0]):
-        return list(pcs)
-    return [pcs[0]]
+def pair_marks(pcs, hit, landing):
+    """The marks of a pair, as the banks give them out.
+
+    A training write that lands with the pair and carries the PC of one of its
+    lookups takes that bank, and the lookup is reported as marked while the
+    other lookup in the bank reads nothing. Otherwise slot 0 reads its bank,
+    and slot 1 reads its own only when slot 0 is in another bank.
+    """
+    marks = []
+    for slot, pc in enumerate(pcs):
+        bank = slice_bank(pc)
+        lookups = [other for other in pcs if slice_bank(other) == bank]
+        taking = [write for write in landing if write in lookups]
+        if taking:
+            marks.append(pc in taking)
+        elif slot == 1 and slice_bank(pcs[0]) == bank:
+            marks.append(False)
+        else:
+            marks.append(hit(pc))
+    return marks
 
 
 class SliceModel:
@@ -738,18 +762,20 @@ class SliceModel:
 
     The pipeline shows a pair's training writes to the lookups of the pair two
     behind it, or of the next pair after a bubble in the front end, which the
-    slice-training runs have only at their pauses. A lookup of another PC in
-    that bank may take the bank, so the model drops every such write and
-    counts it as a conflict. A stretch with no conflict has exact counts, and
-    with conflicts the block learns a slice no later than the model.
+    slice-training runs have only at their pauses. A write whose bank either of
+    those pairs looks up with no lookup of the write's own PC may lose the bank,
+    so the model drops every such write and counts it as a conflict. A stretch
+    with no conflict has exact counts, and with conflicts the block learns a
+    slice no later than the model. A sweep at a pause clears the table once the
+    writes before it have landed.
     """
 
-    def __init__(self, image, pcs, steer=True, train=True):
+    def __init__(self, image, pcs, steer=True, train=True, sweeps=()):
         self.image = image
         self.pairs = [pcs[start:start + 2] for start in range(0, len(pcs), 2)]
-        self.lookups = [pair_lookups(pair) for pair in self.pairs]
         self.steer = steer
         self.train = train
+        self.sweeps = {position // 2 for position in sweeps}
         self.table = {}
         self.producers = {}
         self.pending = []
@@ -758,18 +784,21 @@ class SliceModel:
         return self.table.get((slice_bank(pc), slice_row(pc))) == slice_tag(pc)
 
     def conflicted(self, number, pc):
-        for later in self.lookups[number + 1:number + 3]:
-            for other in later:
-                if other != pc and slice_bank(other) == slice_bank(pc):
-                    return True
+        for later in self.pairs[number + 1:number + 3]:
+            lookups = [other for other in later if slice_bank(other) == slice_bank(pc)]
+            if lookups and pc not in lookups:
+                return True
         return False
 
     def pair(self, number):
         pcs = self.pairs[number]
-        if len(self.pending) == 2:
-            for pc in self.pending.pop(0):
-                self.table[(slice_bank(pc), slice_row(pc))] = slice_tag(pc)
-        marks = [pc in self.lookups[number] and self.hit(pc) for pc in pcs]
+        if number in self.sweeps:
+            self.pending = []
+            self.table = {}
+        landing = self.pending.pop(0) if len(self.pending) == 2 else []
+        for pc in landing:
+            self.table[(slice_bank(pc), slice_row(pc))] = slice_tag(pc)
+        marks = pair_marks(pcs, self.hit, landing)
 
         # Steering and candidates, oldest first
         bypass = 0

@@ -9,6 +9,9 @@ package bench_pkg;
   localparam logic [31:0] SLOW_BASE = 32'h0001_3000;
   localparam logic [31:0] SLOW_END = 32'h0001_3100;
   localparam logic [31:0] DATA_TRIGGER = 32'h0BAD_F00D;
+  // Addresses off x0, decoded by address bits 13:2 onto the data words from 0x0001_0400
+  localparam logic [31:0] LOW_BASE = 32'h0000_0400;
+  localparam logic [31:0] LOW_END = 32'h0000_0800;
 
   // Trace records
   localparam int RECORD_LIMIT = 4096;
@@ -26,6 +29,15 @@ package bench_pkg;
   localparam logic [3:0] RECORD_IGNORE = 4'd12;
   localparam logic [3:0] RECORD_CHECKPOINT = 4'd13;
   localparam int CHECKPOINT_LIMIT = 160;
+  localparam logic [3:0] RECORD_BURST = 4'd14;
+  localparam int BURST_LIMIT = 16;
+  localparam int WINDOW_LIMIT = 4;
+
+  // Latency phases
+  localparam int PHASE_PAUSE = 0;
+  localparam int PHASE_LOADS = 1;
+  localparam int PHASE_MDU = 2;
+  localparam int LATENCY_LIMIT = 5;
 
   // AXI register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -105,10 +117,17 @@ package bench_pkg;
     settings.mdu_response_gap_percent = 0;
     settings.watchdog_cycles = 2000;
     case (test)
+      // A latency of 0 answers in the cycle after the request transfer
+      "workload": begin
+        settings.lsu_latency_minimum = 0;
+        settings.lsu_latency_maximum = 0;
+      end
       "latency": begin
         settings.front_end_memory_gap_percent = 60;
         settings.front_end_window = 40;
-        settings.lsu_latency_maximum = 2;
+        settings.lsu_latency_minimum = 0;
+        settings.lsu_latency_maximum = 0;
+        settings.slow_latency = 120;
         settings.mdu_latency_minimum = 12;
         settings.mdu_latency_maximum = 20;
       end

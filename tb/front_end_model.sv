@@ -65,6 +65,16 @@ module front_end_model
   int checkpoint_next;
   int accepted_count;
 
+  // Bursts: from its start a burst waits, for the drain if asked and then its pause, and up to its end it
+  // offers pairs back to back without the run's random gaps
+  int burst_start [BURST_LIMIT];
+  int burst_end [BURST_LIMIT];
+  int burst_pause [BURST_LIMIT];
+  logic burst_drain [BURST_LIMIT];
+  int burst_total;
+  int burst_next;
+  logic in_burst;
+
   // Redirect bookkeeping
   logic required_received;
   logic required_pending;
@@ -89,6 +99,7 @@ module front_end_model
     $readmemh(case_path(name, "trace"), records);
     commit_count = 0;
     checkpoint_total = 0;
+    burst_total = 0;
     start = 32'h0;
     for (int i = 0; i < RECORD_LIMIT; i++) begin
       value = records[i];
@@ -107,6 +118,14 @@ module front_end_model
         RECORD_CHECKPOINT: begin
           checkpoint_position[checkpoint_total] = int'(value[19:0]);
           checkpoint_total = checkpoint_total + 1;
+        end
+        RECORD_BURST: begin
+          if (burst_total >= BURST_LIMIT) fail(cycle, "more bursts than the bench holds");
+          burst_start[burst_total] = int'(value[19:0]);
+          burst_end[burst_total] = int'(value[39:20]);
+          burst_pause[burst_total] = int'(value[55:40]);
+          burst_drain[burst_total] = value[56];
+          burst_total = burst_total + 1;
         end
         default: ;
       endcase
@@ -203,6 +222,8 @@ module front_end_model
     in_flight = 0;
     checkpoint_next = 0;
     accepted_count = 0;
+    burst_next = 0;
+    in_burst = 1'b0;
     paused = 1'b0;
   end
 
@@ -369,16 +390,23 @@ module front_end_model
       gap = 0;
       accepted_count = 0;
       checkpoint_next = 0;
+      burst_next = 0;
     end
     if (resume && paused) begin
       paused = 1'b0;
       checkpoint_next = checkpoint_next + 1;
     end
 
-    // A checkpoint holds fetch, and the window limit keeps a run from filling the commit buffer
+    // A checkpoint or a burst start holds fetch, and the window limit keeps a run from filling the commit buffer
+    in_burst = burst_next > 0 && accepted_count < burst_end[burst_next - 1];
     if (!offering && enable) begin
       if (checkpoint_next < checkpoint_total && accepted_count == checkpoint_position[checkpoint_next]) begin
         paused = 1'b1;
+      end else if (burst_next < burst_total && accepted_count == burst_start[burst_next]) begin
+        if (!burst_drain[burst_next] || in_flight == 0) begin
+          gap = burst_pause[burst_next];
+          burst_next = burst_next + 1;
+        end
       end else if (gap > 0) begin
         gap = gap - 1;
       end else if (settings.front_end_window > 0 && in_flight + 2 > settings.front_end_window) begin
@@ -392,13 +420,14 @@ module front_end_model
         slot_one_pc = following_pc(fetch_pc, pair_uop[0]);
         pair_next_pc = slot_one_pc;
         if (fetchable(slot_one_pc) && !chance(settings.front_end_single_percent)
-            && !(checkpoint_next < checkpoint_total && accepted_count + 1 == checkpoint_position[checkpoint_next])) begin
+            && !(checkpoint_next < checkpoint_total && accepted_count + 1 == checkpoint_position[checkpoint_next])
+            && !(burst_next < burst_total && accepted_count + 1 == burst_start[burst_next])) begin
           pair_valid = 2'b11;
           pair_pc[1] = slot_one_pc;
           pair_uop[1] = presented_uop(slot_one_pc, slot_one_pc == fetch_pc ? 1 : 0);
           pair_next_pc = following_pc(slot_one_pc, pair_uop[1]);
         end
-        if ((is_memory_unit(pair_uop[0]) || (pair_valid[1] && is_memory_unit(pair_uop[1])))
+        if (!in_burst && (is_memory_unit(pair_uop[0]) || (pair_valid[1] && is_memory_unit(pair_uop[1])))
             && chance(settings.front_end_memory_gap_percent)) begin
           gap = between(1, 2);
         end else begin

@@ -172,7 +172,7 @@ module lsu_model
   endtask
 
   function automatic logic in_memory(input logic [31:0] address);
-    return address >= DATA_BASE && address < DATA_END;
+    return (address >= DATA_BASE && address < DATA_END) || (address >= LOW_BASE && address < LOW_END);
   endfunction
 
   function automatic logic [7:0] memory_byte(input logic [31:0] address);

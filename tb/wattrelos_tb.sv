@@ -374,8 +374,15 @@ module wattrelos_tb;
   int model_mispredicts;
   logic model_mispredicts_exact;
   int model_memory_operations;
-  int window_begin;
-  int window_end;
+  int window_total;
+  int window_begin [WINDOW_LIMIT];
+  int window_end [WINDOW_LIMIT];
+  int window_kind [WINDOW_LIMIT];
+  int burst_total;
+  int burst_start [BURST_LIMIT];
+  int burst_end [BURST_LIMIT];
+  int burst_kind [BURST_LIMIT];
+  int burst_waiting [BURST_LIMIT];
   int checkpoint_total;
   int checkpoint_position [CHECKPOINT_LIMIT];
   logic checkpoint_exact [CHECKPOINT_LIMIT];
@@ -384,13 +391,14 @@ module wattrelos_tb;
   int checkpoint_written [CHECKPOINT_LIMIT];
   int checkpoint_dropped [CHECKPOINT_LIMIT];
   int checkpoint_retired [CHECKPOINT_LIMIT];
+  logic checkpoint_sweep [CHECKPOINT_LIMIT];
 
   task automatic load_figures(input string name);
     logic [127:0] value;
     for (int i = 0; i < RECORD_LIMIT; i++) records[i] = '0;
     $readmemh(case_path(name, "trace"), records);
-    window_begin = 0;
-    window_end = 0;
+    window_total = 0;
+    burst_total = 0;
     checkpoint_total = 0;
     for (int i = 0; i < RECORD_LIMIT; i++) begin
       value = records[i];
@@ -403,8 +411,19 @@ module wattrelos_tb;
           model_memory_operations = int'(value[95:80]);
         end
         RECORD_WINDOW: begin
-          window_begin = int'(value[31:0]);
-          window_end = int'(value[63:32]);
+          if (window_total >= WINDOW_LIMIT) fail(0, "more rate windows than the bench holds");
+          window_begin[window_total] = int'(value[31:0]);
+          window_end[window_total] = int'(value[63:32]);
+          window_kind[window_total] = int'(value[67:64]);
+          window_total = window_total + 1;
+        end
+        RECORD_BURST: begin
+          if (burst_total >= BURST_LIMIT) fail(0, "more bursts than the bench holds");
+          burst_start[burst_total] = int'(value[19:0]);
+          burst_end[burst_total] = int'(value[39:20]);
+          burst_kind[burst_total] = int'(value[60:57]);
+          burst_waiting[burst_total] = int'(value[67:61]);
+          burst_total = burst_total + 1;
         end
         RECORD_CHECKPOINT: begin
           checkpoint_position[checkpoint_total] = int'(value[19:0]);
@@ -414,6 +433,7 @@ module wattrelos_tb;
           checkpoint_written[checkpoint_total] = int'(value[68:53]);
           checkpoint_dropped[checkpoint_total] = int'(value[84:69]);
           checkpoint_retired[checkpoint_total] = int'(value[100:85]);
+          checkpoint_sweep[checkpoint_total] = value[101];
           checkpoint_total = checkpoint_total + 1;
         end
         default: ;
@@ -527,75 +547,159 @@ module wattrelos_tb;
     if (cycle > 200000) fail(cycle, "run too long");
   end
 
-  // Sustained rate over the steady window of the workload
-  int window_start_cycle;
-  int window_start_count;
-  int window_stop_cycle;
-  int window_stop_count;
+  // Sustained rate over the steady windows of the workload, one for each kind of independent code
+  int window_start_cycle [WINDOW_LIMIT];
+  int window_start_count [WINDOW_LIMIT];
+  int window_stop_cycle [WINDOW_LIMIT];
+  int window_stop_count [WINDOW_LIMIT];
 
   initial begin
-    window_start_cycle = -1;
-    window_start_count = 0;
-    window_stop_cycle = -1;
-    window_stop_count = 0;
+    for (int window = 0; window < WINDOW_LIMIT; window++) begin
+      window_start_cycle[window] = -1;
+      window_start_count[window] = 0;
+      window_stop_cycle[window] = -1;
+      window_stop_count[window] = 0;
+    end
   end
 
   always @(posedge clk) begin
-    if (window_end > 0 && !core_in_reset) begin
-      if (window_start_cycle < 0 && seen_retired >= window_begin) begin
-        window_start_cycle = cycle;
-        window_start_count = seen_retired;
-      end
-      if (window_stop_cycle < 0 && seen_retired >= window_end) begin
-        window_stop_cycle = cycle;
-        window_stop_count = seen_retired;
+    if (!core_in_reset) begin
+      for (int window = 0; window < window_total; window++) begin
+        if (window_start_cycle[window] < 0 && seen_retired >= window_begin[window]) begin
+          window_start_cycle[window] = cycle;
+          window_start_count[window] = seen_retired;
+        end
+        if (window_stop_cycle[window] < 0 && seen_retired >= window_end[window]) begin
+          window_stop_cycle[window] = cycle;
+          window_stop_count[window] = seen_retired;
+        end
       end
     end
   end
 
-  // Issue latency of loads that meet an empty bypass queue with their base ready
-  int accepted_memory [$];
+  function automatic string window_name(input int kind);
+    case (kind)
+      1: return "independent ALU code";
+      2: return "independent load and ALU pairs";
+      3: return "independent store and ALU pairs";
+      default: return "unnamed window";
+    endcase
+  endfunction
+
+  // Issue latency of loads that meet an empty bypass queue with their base ready, and of the MDU operations
+  // of a phase that meet an empty main queue with ready operands. An instruction counts when the one before it
+  // of its kind issued by the cycle before its own earliest issue, so its queue was empty.
+  typedef struct {
+    int cycle;
+    int phase;
+  } taken_t;
+
+  taken_t accepted_memory [$];
+  taken_t accepted_mdu [$];
+  int taken_count;
   int previous_issue;
+  int previous_mdu_issue;
   logic request_open;
+  logic mdu_request_open;
   int latency_worst;
+  int latency_worst_taken;
   int latency_samples;
   int latency_samples_with_divide;
+  int mdu_samples;
+  int phase_samples [BURST_LIMIT];
+  int phase_worst [BURST_LIMIT];
+  int phase_worst_taken [BURST_LIMIT];
 
   initial begin
+    taken_count = 0;
     previous_issue = -100;
+    previous_mdu_issue = -100;
     request_open = 1'b0;
+    mdu_request_open = 1'b0;
     latency_worst = 0;
+    latency_worst_taken = 0;
     latency_samples = 0;
     latency_samples_with_divide = 0;
+    mdu_samples = 0;
+    for (int burst = 0; burst < BURST_LIMIT; burst++) begin
+      phase_samples[burst] = 0;
+      phase_worst[burst] = 0;
+      phase_worst_taken[burst] = 0;
+    end
   end
 
+  // The slow load that opens a phase counts in the figure but not in its phase
+  function automatic int phase_of(input int position);
+    for (int burst = 0; burst < burst_total; burst++) begin
+      if (burst_kind[burst] != PHASE_PAUSE && position > burst_start[burst] && position < burst_end[burst]) return burst;
+    end
+    return -1;
+  endfunction
+
+  function automatic void add_sample(input taken_t taken, input int issue);
+    int latency;
+    latency = issue - taken.cycle;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+      latency_worst_taken = taken.cycle;
+    end
+    if (taken.phase >= 0) begin
+      phase_samples[taken.phase] = phase_samples[taken.phase] + 1;
+      if (latency > phase_worst[taken.phase]) begin
+        phase_worst[taken.phase] = latency;
+        phase_worst_taken[taken.phase] = taken.cycle;
+      end
+    end
+    if (trace_ports) $display("%0d: issue latency %0d, taken in %0d", cycle, latency, taken.cycle);
+  endfunction
+
   always @(posedge clk) begin
-    int accepted_cycle;
+    taken_t taken;
     int issue;
     if (test == "latency" && !core_in_reset) begin
       if (fe_valid[0] && fe_ready) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (fe_valid[slot] && (fe_uop[slot][2:0] == 3'd2 || fe_uop[slot][2:0] == 3'd3
-                                 || fe_uop[slot][2:0] == 3'd5 || fe_uop[slot][2:0] == 3'd6)) begin
-            accepted_memory.push_back(cycle);
+          if (fe_valid[slot]) begin
+            taken.cycle = cycle;
+            taken.phase = phase_of(taken_count);
+            if (fe_uop[slot][2:0] == 3'd2 || fe_uop[slot][2:0] == 3'd3 || fe_uop[slot][2:0] == 3'd5 || fe_uop[slot][2:0] == 3'd6) begin
+              accepted_memory.push_back(taken);
+            end
+            if (fe_uop[slot][2:0] == 3'd4) accepted_mdu.push_back(taken);
+            taken_count = taken_count + 1;
           end
         end
       end
       if (lsu_req_valid && !request_open) begin
         if (accepted_memory.size() == 0) fail(cycle, "LSU request with no memory instruction taken");
-        accepted_cycle = accepted_memory.pop_front();
+        taken = accepted_memory.pop_front();
         issue = cycle - 3;
-        if (lsu_req_kind == 2'd0 && previous_issue <= accepted_cycle + 2) begin
+        if (lsu_req_kind == 2'd0 && previous_issue <= taken.cycle + 2) begin
           latency_samples = latency_samples + 1;
           if (mdu_outstanding > 0 || mdu_req_valid) latency_samples_with_divide = latency_samples_with_divide + 1;
-          if (issue - accepted_cycle > latency_worst) latency_worst = issue - accepted_cycle;
-          if (trace_ports) $display("%0d: issue latency %0d, taken in %0d", cycle, issue - accepted_cycle, accepted_cycle);
+          add_sample(taken, issue);
         end
         previous_issue = issue;
       end
       request_open = lsu_req_valid && !lsu_req_ready;
+      if (mdu_req_valid && !mdu_request_open) begin
+        if (accepted_mdu.size() == 0) fail(cycle, "MDU request with no MDU operation taken");
+        taken = accepted_mdu.pop_front();
+        issue = cycle - 3;
+        if (taken.phase >= 0 && burst_kind[taken.phase] == PHASE_MDU && previous_mdu_issue <= taken.cycle + 2) begin
+          mdu_samples = mdu_samples + 1;
+          add_sample(taken, issue);
+        end
+        previous_mdu_issue = issue;
+      end
+      mdu_request_open = mdu_req_valid && !mdu_req_ready;
     end
   end
+
+  function automatic string phase_name(input int burst);
+    if (burst_kind[burst] == PHASE_LOADS) return $sformatf("loads behind %0d waiting branches", burst_waiting[burst]);
+    return $sformatf("MDU operations behind %0d waiting store addresses", burst_waiting[burst]);
+  endfunction
 
   // AXI accesses
   task automatic axi_read_expect(input logic [11:0] address, input logic [1:0] expected_response, output logic [31:0] data);
@@ -740,6 +844,11 @@ module wattrelos_tb;
       $display("checkpoint %0d after %0d instructions: %0d retired, %0d bypass dispatched, %0d training writes, %0d dropped",
                number, checkpoint_position[number], retired - previous_retired, bypass - previous_bypass,
                written - previous_written, dropped - previous_dropped);
+      if (number > 0 && checkpoint_sweep[number - 1]) begin
+        $display("checkpoint %0d closes a loop run whole from a cleared table: expected %0d bypass dispatched, %0d training writes, %0d dropped",
+                 number, steering ? checkpoint_bypass[number] : checkpoint_plain[number],
+                 steering ? checkpoint_written[number] : 0, steering ? checkpoint_dropped[number] : 0);
+      end
       if (retired - previous_retired != 48'(checkpoint_retired[number])) begin
         fail(cycle, $sformatf("%0d retired before checkpoint %0d, expected %0d", retired - previous_retired, number, checkpoint_retired[number]));
       end
@@ -763,6 +872,14 @@ module wattrelos_tb;
       previous_bypass = bypass;
       previous_written = written;
       previous_dropped = dropped;
+
+      // A loop checked whole starts from a cleared slice table
+      if (checkpoint_sweep[number]) begin
+        write_register(ADDRESS_COMMAND, 32'h1, 4'hF);
+        wait_cycles(4);
+        wait_sweep_end();
+        $display("slice table cleared before resuming at checkpoint %0d", number);
+      end
       #(delay);
       front_end_resume = 1'b1;
       @(posedge clk);
@@ -1046,16 +1163,46 @@ module wattrelos_tb;
     endcase
 
     // Figures and scenario checks
+    // The goal judges the lowest rate, so a rate under two is not a failure of the run
     if (test == "workload") begin
-      if (window_start_cycle < 0 || window_stop_cycle <= window_start_cycle) fail(cycle, "steady-state window not reached");
-      $display("steady window: %0d instructions in %0d cycles", window_stop_count - window_start_count, window_stop_cycle - window_start_cycle);
-      $display("FIGURE sustained_ipc %0.3f", real'(window_stop_count - window_start_count) / real'(window_stop_cycle - window_start_cycle));
+      real rate;
+      real lowest;
+      lowest = 2.0;
+      if (window_total != 3) fail(cycle, $sformatf("%0d rate windows in the case, expected 3", window_total));
+      for (int window = 0; window < window_total; window++) begin
+        if (window_start_cycle[window] < 0 || window_stop_cycle[window] <= window_start_cycle[window]) begin
+          fail(cycle, $sformatf("steady window of %s not reached", window_name(window_kind[window])));
+        end
+        rate = real'(window_stop_count[window] - window_start_count[window])
+               / real'(window_stop_cycle[window] - window_start_cycle[window]);
+        $display("steady window, %s: %0d instructions in %0d cycles, cycles %0d to %0d, rate %0.3f",
+                 window_name(window_kind[window]), window_stop_count[window] - window_start_count[window],
+                 window_stop_cycle[window] - window_start_cycle[window], window_start_cycle[window],
+                 window_stop_cycle[window], rate);
+        if (rate < lowest) lowest = rate;
+      end
+      $display("FIGURE sustained_ipc %0.3f", lowest);
     end
     if (test == "latency") begin
       if (lsu_flush_count != 0) fail(cycle, "the latency run flushed, so its requests do not follow its memory instructions");
-      $display("issue latency: %0d samples, %0d beside a divide in flight", latency_samples, latency_samples_with_divide);
-      if (latency_samples < 40 || latency_samples_with_divide < 10) fail(cycle, "too few issue latency samples");
+      $display("issue latency: %0d load samples, %0d beside a divide in flight, %0d MDU samples",
+               latency_samples, latency_samples_with_divide, mdu_samples);
+      for (int burst = 0; burst < burst_total; burst++) begin
+        if (burst_kind[burst] != PHASE_PAUSE) begin
+          $display("issue latency, %s: %0d samples, worst %0d cycles, taken in cycle %0d",
+                   phase_name(burst), phase_samples[burst], phase_worst[burst], phase_worst_taken[burst]);
+        end
+      end
       $display("FIGURE issue_latency %0d", latency_worst);
+      if (latency_samples < 40 || latency_samples_with_divide < 10) fail(cycle, "too few issue latency samples");
+      if (burst_total != 6) fail(cycle, $sformatf("%0d bursts in the case, expected 6", burst_total));
+      for (int burst = 0; burst < burst_total; burst++) begin
+        if (burst_kind[burst] != PHASE_PAUSE && phase_samples[burst] == 0) fail(cycle, {"no issue latency sample in the phase of ", phase_name(burst)});
+      end
+      if (latency_worst > LATENCY_LIMIT) begin
+        fail(cycle, $sformatf("issue latency %0d cycles for an instruction taken in cycle %0d, over the limit of %0d",
+                              latency_worst, latency_worst_taken, LATENCY_LIMIT));
+      end
     end
     if (test == "backpressure") begin
       if (contention_cycles < 3) fail(cycle, $sformatf("only %0d cycles of port 3 contention", contention_cycles));
