@@ -10,6 +10,7 @@ module slice_bank
 ) (
   input logic clock,
   input logic scan_enable,
+  input logic reset,
   input logic sweep_active,
   input logic [5:0] sweep_row,
   input logic lookup_request,
@@ -125,11 +126,13 @@ module slice_bank
     .read_data(read_data)
   );
 
-  // Compare in D2
+  // Compare in D2. The reset keeps the marks known before the first lookup, since D1's advance depends on them.
   logic [1:0] served;
 
   always_ff @(posedge clock) begin
-    if (lookup_request) begin
+    if (reset) begin
+      served <= '0;
+    end else if (lookup_request) begin
       served <= lookup_read;
     end
   end

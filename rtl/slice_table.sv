@@ -87,6 +87,7 @@ module slice_table
     ) bank_instance (
       .clock(clock),
       .scan_enable(scan_enable),
+      .reset(reset),
       .sweep_active(sweep_active),
       .sweep_row(sweep_row),
       .lookup_request(lookup_request),
@@ -125,7 +126,9 @@ module slice_table
   end
 
   always_ff @(posedge clock) begin
-    if (lookup_request) begin
+    if (reset) begin
+      forced_q <= '0;
+    end else if (lookup_request) begin
       forced_q <= any_forced;
     end
   end
