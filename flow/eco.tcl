@@ -43,6 +43,70 @@ foreach inst [$block getInsts] {
 # up to 6.9 ps over the 320 ps limit at SS.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
+
+# Nets whose load pins stay over the slew limit on the extracted routes,
+# which repair_design's estimate does not see, get their farther loads moved
+# behind a new buffer at those loads' centre
+set slow_nets {}
+report_check_types -max_slew -violators > $reports/8_eco_slew_before.rpt
+set channel [open $reports/8_eco_slew_before.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    lappend slow_nets [get_full_name $net]
+  }
+}
+close $channel
+set slow_nets [lsort -unique $slow_nets]
+puts "nets over the slew limit on the extracted routes: [llength $slow_nets]"
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set split_number 0
+foreach net_name $slow_nets {
+  set net [$block findNet $net_name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {} || [llength $loads] < 4} {
+    continue
+  }
+  set origin [[$driver getInst] getLocation]
+  set by_distance {}
+  foreach iterm $loads {
+    set location [[$iterm getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1])}]
+    lappend by_distance [list $distance $iterm]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+  set x 0
+  set y 0
+  foreach entry $far {
+    set location [[[lindex $entry 1] getInst] getLocation]
+    incr x [lindex $location 0]
+    incr y [lindex $location 1]
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  incr split_number
+  set buffer [odb::dbInst_create $block $buffer_master eco_split_buffer$split_number]
+  set far_net [odb::dbNet_create $block eco_split_net$split_number]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  puts "split $net_name: [llength $far] of [llength $loads] loads behind eco_split_buffer$split_number"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 hold_repair
 set locked {}
