@@ -570,7 +570,7 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - ``test=random +seed=11``
      - 300 generated instructions of every kind, with traps of every cause and random back-pressure. The second half runs at a far page.
 
-The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,coverage,mutants``, passes all 16 bench items on the RTL frozen at commit 8398486, with ``PHYS_REGS`` at 46, and gives the figures below. ``bench_sustained_ipc`` misses its floor, and the miss is listed in tb/pending.
+The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,coverage,mutants``, passes all 16 bench items on the RTL frozen at commit 3caa088, with ``PHYS_REGS`` at 46, and gives the figures below, those of a CI dry run of that commit. ``bench_sustained_ipc`` misses its floor, and the miss is listed in tb/pending.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +585,7 @@ The sign-off bench run, ``signoff run signoff/wattrelos.toml --only bench,covera
      - 3 cycles
      - at most 5 cycles
    * - Lines and branches covered
-     - 918 of 918 lines, 363 of 363 branches
+     - 922 of 922 lines, 365 of 365 branches
      - 90%
    * - Mutants caught over all modules
      - 29 of 30
