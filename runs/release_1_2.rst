@@ -84,4 +84,4 @@ The stage's inputs are the same in the clone and in the project's folder, so we 
 What is not done
 ----------------
 
-When this record was written, the finish stage and our own checks on the A stepping were running, the B stepping had not been built, and neither configuration had been signed off. The B round's new stop before it writes has not run on a B database. The new split step has run once, on this database, and its failing path, a net with fewer than four loads or a split that still leaves a violation, is caught only by the stage's final electrical stop.
+The finish stage then wrote the A stepping's final database in 2.6 minutes, at +13.6 ps of setup at SS and +10.3 ps of hold at FF (``reports/9_final_summary.rpt``), and our own checks passed on it, each failing as it should on its bad inputs: floorplan, scan (eight chains of 10,593 flops), four-state on the RTL and the final netlist, SLVT (861 of 66,745 cells, 1.3%) and views. The B stepping has not been built, and neither configuration has been signed off, so the figures of sign-off, power and static drop are not yet known. The B round's new stop before it writes has not run on a B database. The new split step has run once, on this database, and its failing path, a net with fewer than four loads or a split that still leaves a violation, is caught only by the stage's final electrical stop.
