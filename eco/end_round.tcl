@@ -39,11 +39,12 @@ set_placement_padding -global -right 0
 check_placement -verbose
 step_done "legalization"
 
-# What the round touched. Nets of new, moved or refooted cells lose their
-# wires; a Vt swap in place keeps them.
+# What the round touched. Nets of new, moved or refooted cells and of cells
+# whose pins were swapped lose their wires; a Vt swap in place keeps them.
 set added {}
 set resized {}
 set moved {}
+set pin_swapped {}
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
     lappend added $name
     set reroute 1
   } else {
-    lassign [dict get $placed $name] old_master old_location
+    lassign [dict get $placed $name] old_master old_location old_nets
     set reroute 0
     if {$old_master ne $master} {
       lappend resized $name
@@ -64,6 +65,13 @@ foreach inst [$block getInsts] {
     if {$old_location ne [$inst getLocation]} {
       lappend moved $name
       set reroute 1
+    }
+    set new_nets [pin_nets $inst]
+    if {$old_nets ne $new_nets} {
+      set reroute 1
+      if {[lsort [dict values $old_nets]] eq [lsort [dict values $new_nets]]} {
+        lappend pin_swapped $name
+      }
     }
   }
   if {!$reroute} {
@@ -81,7 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted [lsort -unique $rerouted]
-set touched [lsort -unique [concat $added $resized $moved]]
+set touched [lsort -unique [concat $added $resized $moved $pin_swapped]]
 set channel [open $reports/round${round}_touched.txt w]
 foreach name $added {
   puts $channel "added $name [[[$block findInst $name] getMaster] getName]"
@@ -92,6 +100,9 @@ foreach name $resized {
 foreach name $moved {
   puts $channel "moved $name"
 }
+foreach name $pin_swapped {
+  puts $channel "pins swapped $name"
+}
 close $channel
 global_connect
 global_route -end_incremental
@@ -100,7 +111,7 @@ global_route -end_incremental
 # changed master, Vt swaps too: round 1's 222 swaps on run closure_pad's
 # database left 549 nets open. Every net left without a wire is routed again.
 set rerouted [lsort -unique [concat $rerouted [unwired_nets $block]]]
-set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved; [llength $rerouted] nets rerouted"
+set counts "round $round touched [llength $touched] cells: [llength $added] added, [llength $resized] resized, [llength $moved] moved, [llength $pin_swapped] with pins swapped; [llength $rerouted] nets rerouted"
 puts $counts
 step_done "incremental global route"
 

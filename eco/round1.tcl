@@ -17,7 +17,7 @@ set frozen_masters {^(DFF|SDF|ICG|DHL|DLL|ASYNC|TIE|TAPCELL|FILLER|DECAP)}
 set swapped {}
 for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
   set scores {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 3 \
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 10 \
                   -unique_paths_to_endpoint -slack_max $target -sort_by_slack] {
     set shortfall [expr {$target - [get_property $path slack]}]
     foreach point [get_property $path points] {
@@ -61,17 +61,18 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
 puts "SLVT swaps: [llength $swapped] cells"
 step_done "SLVT swaps"
 
-# Sizes and buffers on what the swaps left under the target. Pin swaps,
-# cloning and buffer removal are kept out: the round changes Vt, sizes and
-# buffers only.
-repair_timing -setup -setup_margin $target -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+# Sizes, buffers and swaps of like pins on what the Vt swaps left under the
+# target. Cloning and buffer removal are kept out. The resizer judges a pin
+# swap on estimated wires, and builds no buffer on a routed net (RSZ-0075),
+# so its last slack can lie well above the extracted one (run release_1_2).
+resize -setup -setup_margin $target -skip_gate_cloning -skip_buffer_removal \
   -skip_vt_swap -skip_crit_vt_swap
 step_done "setup sizing and buffering"
 
 # Hold at FF with the HB delay cells, up to ECO_HOLD_MARGIN_PS. The
 # swaps and sizes above can take hold slack from paths that A meets.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+resize -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $::env(HOLD_CELLS)
 step_done "hold buffering"
 

@@ -25,18 +25,20 @@ ECO_SETTINGS = B_BUILD=$(B_BUILD) THREADS=$(B_THREADS) ECO_SETUP_TARGET_PS=$(ECO
   ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SWAP_PASSES=$(ECO_SWAP_PASSES) \
   ECO_SWAPS_PER_PASS=$(ECO_SWAPS_PER_PASS) ECO_ROUTE=$(ECO_ROUTE)
 
-# A round that ends with status 3 runs again, as the A ECO stage does (run_retry)
+# A round that ends with status 3 runs again, as the A ECO stage does
+# (run_retry), after a router stop on a pin without access point or a
+# resizer stop on a net whose tree it cannot build from its wires
 define eco_run
 	@mkdir -p $(B_BUILD)/logs $(B_BUILD)/reports
 	@echo "$(1): $(B_BUILD)/logs/$(1).log"
-	@rm -f $(B_BUILD)/$(1)_retry_nets.txt
+	@rm -f $(B_BUILD)/$(1)_retry_nets.txt $(B_BUILD)/$(1)_resizer_nets.txt
 	@for attempt in 1 2 3; do \
 	  env $(ECO_SETTINGS) ECO_FROM=$(2) ECO_FROM_SPEF=$(3) /usr/bin/time -v -o $(B_BUILD)/logs/$(1).time \
 	    $(B_OPENROAD) eco/$(1).tcl > $(B_BUILD)/logs/$(1).log 2>&1; \
 	  status=$$?; \
 	  cp $(B_BUILD)/logs/$(1).log $(B_BUILD)/logs/$(1)_attempt$$attempt.log; \
 	  [ $$status -eq 3 ] || break; \
-	  echo "$(1): attempt $$attempt stopped on a pin without access point, $$(wc -l < $(B_BUILD)/$(1)_retry_nets.txt) nets listed"; \
+	  echo "$(1): attempt $$attempt stopped, $$(cat $(B_BUILD)/$(1)_retry_nets.txt $(B_BUILD)/$(1)_resizer_nets.txt 2>/dev/null | wc -l) nets listed for the next"; \
 	done; \
 	[ $$status -eq 0 ] || { tail -n 40 $(B_BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef
@@ -83,7 +85,7 @@ $(B_BUILD)/9_final.gds: $(B_BUILD)/9_final.odb
 	  > $(B_BUILD)/logs/9_gds.log 2>&1 || { tail -n 40 $(B_BUILD)/logs/9_gds.log; exit 1; }
 
 # ECO budget over all rounds: at most 5% of the A database's cells added,
-# resized or moved, and at most 25% SLVT
+# resized, moved or with pins swapped, and at most 25% SLVT
 B_DATABASE ?= $(B_BUILD)/9_final.odb
 eco-budget:
 	@mkdir -p $(B_CHECKS)
@@ -91,18 +93,41 @@ eco-budget:
 	  status=$$?; grep -E "^(PASS|FAIL) eco budget" $(B_CHECKS)/eco_budget.log || echo "FAIL eco budget: no verdict, see $(B_CHECKS)/eco_budget.log"; \
 	  grep -q "^PASS eco budget" $(B_CHECKS)/eco_budget.log && [ $$status -eq 0 ]
 
-# The budget check must fail on a B database with 6% of the cells resized
-# and on a missing B database
-eco-budget-fails: tests/eco_budget_resized.py
+# The budget check must fail on a B database with 6% of the cells resized,
+# on one with the pins of 6% of the cells swapped, and on a missing B database
+eco-budget-fails: tests/eco_budget_resized.py tests/eco_budget_pins_swapped.py
 	@mkdir -p $(B_CHECKS)/tests
 	$(B_OPENROAD_PYTHON) tests/eco_budget_resized.py $(A_DATABASE) $(B_CHECKS)/tests/resized_6pct.odb
 	@if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) eco-budget B_DATABASE=$(B_CHECKS)/tests/resized_6pct.odb > $(B_CHECKS)/tests/resized_6pct.check 2>&1; \
 	  then cat $(B_CHECKS)/tests/resized_6pct.check; echo "eco-budget passed a database with 6% of the cells resized"; exit 1; fi
 	@grep -E "^FAIL eco budget: [0-9]+ of [0-9]+ A instances touched, 6\.[0-9]+% against 5% \(0 added, [0-9]+ resized" $(B_CHECKS)/tests/resized_6pct.check
+	$(B_OPENROAD_PYTHON) tests/eco_budget_pins_swapped.py $(A_DATABASE) $(B_CHECKS)/tests/pins_swapped_6pct.odb
+	@if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) eco-budget B_DATABASE=$(B_CHECKS)/tests/pins_swapped_6pct.odb > $(B_CHECKS)/tests/pins_swapped_6pct.check 2>&1; \
+	  then cat $(B_CHECKS)/tests/pins_swapped_6pct.check; echo "eco-budget passed a database with the pins of 6% of the cells swapped"; exit 1; fi
+	@grep -E "^FAIL eco budget: [0-9]+ of [0-9]+ A instances touched, 6\.[0-9]+% against 5% \(0 added, 0 resized, 0 moved, [0-9]+ with pins swapped" $(B_CHECKS)/tests/pins_swapped_6pct.check
 	@if $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) eco-budget B_DATABASE=$(B_CHECKS)/tests/missing.odb > $(B_CHECKS)/tests/missing.check 2>&1; \
 	  then echo "eco-budget passed a missing database"; exit 1; fi
 	@grep "^FAIL eco budget: no database" $(B_CHECKS)/tests/missing.check
-	@echo "eco-budget fails as it should on both bad inputs"
+	@echo "eco-budget fails as it should on all three bad inputs"
+
+# The round must stop on a start that breaks the slew limit and write only
+# its _failed database. The A stepping's routed database before its ECO
+# stage has 15 pins over the limit on three nets off the setup paths, which
+# round 1 does not repair. It runs in a folder of its own with the same
+# settings, so the B build's stamp stays.
+B_STOP_BUILD := build/checks/$(DESIGN)_b_stop
+.PHONY: eco-b-fails
+eco-b-fails:
+	rm -rf $(B_STOP_BUILD)
+	@mkdir -p $(B_STOP_BUILD)
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(B_STOP_BUILD)/1_eco.odb B_BUILD=$(B_STOP_BUILD) \
+	  A_DATABASE=$(A_BUILD)/8_route.odb A_SPEF=$(A_BUILD)/8_route.spef > $(B_STOP_BUILD)/make.log 2>&1; \
+	  then echo "the B round passed a start with pins over the slew limit"; exit 1; fi
+	@grep -E "^Error: .*[0-9]+ slew or capacitance violations after round 1" $(B_STOP_BUILD)/logs/round1.log
+	@test -f $(B_STOP_BUILD)/1_eco_failed.odb
+	@for file in 1_eco.odb 1_eco_unchecked.odb 9_final.odb 9_final.def 9_final.v 9_final.sdc; do \
+	  if [ -e $(B_STOP_BUILD)/$$file ]; then echo "the failed round left $$file"; exit 1; fi; done
+	@echo "the B round stops as it should on a start over the slew limit"
 
 # Hand-off views of the B database, its function mode at 1.20 ns
 B_VIEW_MODES := func_b shift

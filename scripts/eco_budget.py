@@ -31,10 +31,19 @@ def cells(path):
         name = master.getName()
         if master.getType() in PHYSICAL_TYPES or name.startswith(PHYSICAL_PREFIXES):
             continue
-        found[inst.getName()] = (name, inst.getLocation(), inst.getOrient(), master.isBlock())
+        pins = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial():
+                pins.append((iterm.getMTerm().getName(), net.getName()))
+        found[inst.getName()] = (name, inst.getLocation(), inst.getOrient(), master.isBlock(), sorted(pins))
     if not found:
         finish("FAIL", f"no cells in {path}", 1)
     return found
+
+
+def swapped(old, new):
+    return old != new and sorted(net for _, net in old) == sorted(net for _, net in new)
 
 
 if len(sys.argv) != 3:
@@ -47,15 +56,17 @@ added = [name for name in after if name not in before]
 removed = [name for name in before if name not in after]
 resized = [name for name in after if name in before and after[name][0] != before[name][0]]
 moved = [name for name in after if name in before and after[name][1:3] != before[name][1:3]]
-touched = set(added) | set(removed) | set(resized) | set(moved)
+pins_swapped = [name for name in after if name in before and swapped(before[name][4], after[name][4])]
+touched = set(added) | set(removed) | set(resized) | set(moved) | set(pins_swapped)
 touched_percent = 100.0 * len(touched) / len(before)
 
-standard = [master for master, _, _, block in after.values() if not block]
+standard = [master for master, _, _, block, _ in after.values() if not block]
 slvt = sum(1 for master in standard if master.endswith("_ASAP7_75t_SL"))
 slvt_percent = 100.0 * slvt / len(standard)
 
 figures = (f"{len(touched)} of {len(before)} A instances touched, {touched_percent:.2f}% against {TOUCH_CAP_PERCENT}% "
-           f"({len(added)} added, {len(resized)} resized, {len(moved)} moved, {len(removed)} removed); "
+           f"({len(added)} added, {len(resized)} resized, {len(moved)} moved, {len(pins_swapped)} with pins swapped, "
+           f"{len(removed)} removed); "
            f"SLVT {slvt} of {len(standard)} standard cells, {slvt_percent:.1f}% against {SLVT_CAP_PERCENT}% "
            f"(fill and taps aside) in {b_path}")
 if removed or touched_percent > TOUCH_CAP_PERCENT or slvt_percent > SLVT_CAP_PERCENT:

@@ -31,7 +31,7 @@ gds = "build/wattrelos_b/9_final.gds"
 start = "$a_build/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["M8", "M9"]
-reason = "an ECO of the A stepping: abstract, pin plan and supply straps shared with the top level, clock tree as closed for skew and hold, and logic changed only by Vt swaps, sizing and buffering"
+reason = "an ECO of the A stepping: abstract, pin plan and supply straps shared with the top level, clock tree as closed for skew and hold, and logic changed only by Vt swaps, sizing, buffering and swaps of like pins"
 
 [[macro]]
 name = "fakeram7_64x28"
