@@ -154,11 +154,18 @@ if {$violations > 0} {
   error "detailed routing in round $round left $violations violations, listed in $reports/round${round}_drc.rpt"
 }
 
-# Fill and supplies
+# Fill and supplies. Extraction drops the router's patches from the
+# database in memory, and a DEF written after it lacked 106,162 wires and
+# vias of the routed database (run release_1_2), so the database and its
+# views are written before it, under names that make takes for nothing.
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_db $::env(B_BUILD)/${round}_eco_unchecked.odb
+set unchecked $::env(B_BUILD)/${round}_eco_unchecked
+write_db $unchecked.odb
+write_def $unchecked.def
+write_verilog -remove_cells $physical_cells $unchecked.v
+write_sdc $unchecked.sdc
 step_done "fill"
 
 # Timing and electrical limits on the new routes, extracted after the
@@ -185,15 +192,16 @@ puts $channel "electrical violations $electrical"
 puts $channel [join $step_times \n]
 close $channel
 if {$electrical > 0} {
-  file rename -force $::env(B_BUILD)/${round}_eco_unchecked.odb $::env(B_BUILD)/${round}_eco_failed.odb
+  file rename -force $unchecked.odb $::env(B_BUILD)/${round}_eco_failed.odb
+  file delete $unchecked.def $unchecked.v $unchecked.sdc
   error "$electrical slew or capacitance violations after round $round, listed in $reports/round${round}_electrical.rpt"
 }
 
 # Views of the checked round
-file rename -force $::env(B_BUILD)/${round}_eco_unchecked.odb $::env(B_BUILD)/${round}_eco.odb
+file rename -force $unchecked.odb $::env(B_BUILD)/${round}_eco.odb
 file copy -force $::env(B_BUILD)/${round}_eco.odb $::env(B_BUILD)/9_final.odb
 file copy -force $::env(B_BUILD)/${round}_eco.spef $::env(B_BUILD)/9_final.spef
-write_def $::env(B_BUILD)/9_final.def
-write_verilog -remove_cells $physical_cells $::env(B_BUILD)/9_final.v
-write_sdc $::env(B_BUILD)/9_final.sdc
+foreach view {def v sdc} {
+  file rename -force $unchecked.$view $::env(B_BUILD)/9_final.$view
+}
 step_done "views"

@@ -125,7 +125,7 @@ eco-b-fails:
 	  then echo "the B round passed a start with pins over the slew limit"; exit 1; fi
 	@grep -E "^Error: .*[0-9]+ slew or capacitance violations after round 1" $(B_STOP_BUILD)/logs/round1.log
 	@test -f $(B_STOP_BUILD)/1_eco_failed.odb
-	@for file in 1_eco.odb 1_eco_unchecked.odb 9_final.odb 9_final.def 9_final.v 9_final.sdc; do \
+	@for file in 1_eco.odb 1_eco_unchecked.odb 1_eco_unchecked.def 1_eco_unchecked.v 1_eco_unchecked.sdc 9_final.odb 9_final.def 9_final.v 9_final.sdc; do \
 	  if [ -e $(B_STOP_BUILD)/$$file ]; then echo "the failed round left $$file"; exit 1; fi; done
 	@echo "the B round stops as it should on a start over the slew limit"
 
