@@ -166,3 +166,27 @@ Static drop VSS                             1.479%     1.386%     1.533%     1.4
 =========================================== ========== ========== ========== ==========
 
 Run ``release_1_1``, whose sign-off failed on five slew pins, gave the same figures to within 2 uW. The gates took the slice-table clock pins from 34.4 to 4.8 mW on A. Each slice-table pin now sees 0.224 edges a ns instead of 1.6, since a bank's ``ce_in`` is set in 395 of the workload's 2,830 cycles. The commit-buffer pins barely fell, from 17.2 to 16.0 mW. Their ``ren_in`` and ``wen_in`` are set in 2,622 and 2,626 of the 2,830 cycles, since the buffer reads and writes in almost every cycle of this workload, so their gates stay open and now carry 34% of A's power. That is what limits release 1.1's power on this workload. The clock tree grew by 0.07 mW with the 24 gates. The drop fell on both rails of both steppings, by 0.09 to 0.11 points, with the lower current. The 55 mW aim for A is met at 47.3 mW on the first attempt, so no further attempt was made.
+
+Release 1.2: A and B stepping (run ``release_1_2``)
+---------------------------------------------------
+
+Release 1.2's workload is longer and mixes loads and stores into its windows, 4,827.5 cycles against release 1.1's 2,830, so its figures do not compare like for like with those above. The split comes from the two sign-off folders of run ``release_1_2``, in 4.2 s::
+
+    python3 scripts/power_split.py --label A --label B --macro-mw signoff/wattrelos.limits.toml \
+        build/signoff/wattrelos build/signoff/wattrelos_b
+
+=========================================== ========== ==========
+Part (mW)                                   A, 1.25 ns B, 1.20 ns
+=========================================== ========== ==========
+Total, ``power_mw``                         46.014     47.542
+Clock tree                                  3.821      3.979
+Sequential                                  6.728      7.007
+Combinational                               6.524      6.798
+Macros, ``macro_power_mw``                  28.941     29.757
+Slice: clock pins ``clk``                   4.610      4.802
+Commit: clock pins ``rclk``, ``wclk``       14.872     15.492
+Static drop VDD                             1.493%     1.547%
+Static drop VSS                             1.305%     1.352%
+=========================================== ========== ==========
+
+A slice-table bank has ``ce_in`` set in 589.5 of the 4,827.5 cycles, and a commit-buffer bank has ``ren_in`` and ``wen_in`` set in 4,161.5 and 4,179.0, 86% of them, so the commit-buffer pins again carry about a third of A's power. The B figures come from the sign-off whose GDS lacked the wires that the DEF fix restored, and the rebuilt B database has the same netlist and parasitics.

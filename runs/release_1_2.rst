@@ -180,4 +180,3 @@ What failed or went unchecked
 * The repeater trial's cost was read only from its extracted result. Smaller repeaters, or repeaters on the two longest wires alone, were not tried.
 * The A stepping's ECO stage has no retry for RSZ-0074. It did not meet the stop in this run.
 * Sign-off's A setup is 13 ps below the flow's report because of where it starts the input budget of ``mdu_req_ready``. The flow's constraints were not changed.
-* The power split of release 1.2 (``scripts/power_split.py``) was not made.
