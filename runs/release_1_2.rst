@@ -172,11 +172,20 @@ The other checks were not run again on the rebuilt B database, whose odb, parasi
 
 The B stepping's other figures from the full sign-off: power 47.5 mW on the workload at 1.20 ns, 29.8 mW of it in the macros, static drop 1.55% on VDD and 1.35% on VSS, hold +8.2 ps at FF, clock slew 55.8 ps at TT.
 
+The round's stop
+----------------
+
+``make eco-b-fails THREADS=12`` at commit 1cf87bc ran the round on the routed A database from before its ECO stage, whose 15 pins over the slew limit lie on three nets with 268 to 318 ps of setup slack at 1.20 ns, which the round does not touch. It took the whole round and stopped::
+
+    round 1 touched 444 cells: 6 added, 414 resized, 13 moved, 26 with pins swapped; 1055 nets rerouted
+    Error: round1.tcl, 79 20 slew or capacitance violations after round 1, listed in build/checks/wattrelos_b_stop/reports/round1_electrical.rpt
+
+It wrote ``1_eco_failed.odb`` and no ``1_eco.odb``, DEF, netlist or constraints, and the target passed. Its extracted setup on that start was -19.9 ps at SS, 4 ps better than the round on the final A database; we did not look into why.
+
 What failed or went unchecked
 -----------------------------
 
 * The B stepping misses 1.20 ns by 23.9 ps at SS, so release 1.2 is not released. The paths cross the die twice, from slice bank 11 to its hit merge and from D2's logic to the entry gates. A layout that places D2's advance logic and the hit merges near the entry gates, or gives the entry gates' clock useful skew, would change the A stepping and has not been tried.
-* ``make eco-b-fails`` was started and stopped during its round to free the memory for the round after the DEF fix, so the round's stop on a start over the slew limit has still not been seen to fail.
 * The repeater trial's cost was read only from its extracted result. Smaller repeaters, or repeaters on the two longest wires alone, were not tried.
 * The A stepping's ECO stage has no retry for RSZ-0074. It did not meet the stop in this run.
 * Sign-off's A setup is 13 ps below the flow's report because of where it starts the input budget of ``mdu_req_ready``. The flow's constraints were not changed.
