@@ -284,7 +284,7 @@ Issue of an ALU operation to ``fe_retire_valid``                                
 Mispredicted branch issue to ``fe_redirect_valid``                              3
 =============================================================================== ===============
 
-For example, a load taken at the port in cycle 10 into an empty bypass queue with its base register ready issues in cycle 13 and shows on ``lsu_req_valid`` in cycle 16. An instruction waits longer only while an older queue head takes the slot it needs, while a result it reads is not yet ready, or while its pair waits in D2 for a queue entry, a commit-buffer entry or a free register that the pair takes.
+For example, a load taken at the port in cycle 10 into an empty bypass queue with its base register ready issues in cycle 13 and shows on ``lsu_req_valid`` in cycle 16. An instruction waits longer only while an older queue head takes the slot it needs, while a result it reads is not yet ready, or while it or an older instruction waits in D2 for a queue entry, a commit-buffer entry or a free register that it takes.
 
 Meeting requests
 ----------------

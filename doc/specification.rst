@@ -30,7 +30,7 @@ Pipeline
    * - D1
      - The two PCs address their slice-table banks. The map table and the producer table are read, dependences inside the pair are resolved, and the writes that the pair in D2 is making (map table, free list, producer table and marks) are forwarded.
    * - D2
-     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes are chosen and registered for the banks. The pair waits here only for the room that it takes, which is the entries of each queue that it writes (a store writes one into each), one commit-buffer entry for each of its instructions and one free register for each instruction that writes a register, and each is checked for the number that the pair needs, 0, 1 or 2.
+     - The bank words are compared with the PC tags, which gives the marks. Destinations get physical registers from the free list. Each instruction is written into its queue and into the commit buffer, and the training writes are chosen and registered for the banks. An instruction waits here only for the room that it takes, which is an entry of each queue that it writes (a store writes one into each), one commit-buffer entry, and one free register if it writes a register. When slot 0 has its room and slot 1 lacks its own, slot 0 leaves alone and slot 1 moves into slot 0's place with its mark and its renamed sources, and the pair in D1 waits until D2 is empty.
    * - I
      - Up to two instructions are selected against the scoreboard, the units and the request-buffer credits. Each one broadcasts its destination, so its consumers are ready in the next cycle.
    * - R
@@ -221,7 +221,7 @@ The slice table has 1,024 entries in 16 single-port ``fakeram7_64x28`` banks, ea
 
 A lookup hits when the word is valid and its tag matches. For example, PC 0x0000_120c reads row 8 of bank 3 and is marked when that word holds tag 0x00001 with its valid bit set.
 
-Each cycle the table serves the two lookups of the pair in D1 and up to two training writes. A pair is looked up once, in the cycle in which it leaves D1, and chooses its training writes once, in the cycle in which it leaves D2, however long it waits. The writes are chosen in D2 and registered, so they reach the banks in the next cycle, together with the lookups of the pair two behind the one that trained. A single-port bank does one access a cycle, and a bank is given out in this order:
+Each cycle the table serves the two lookups of the pair in D1 and up to two training writes. A pair is looked up once, in the cycle in which it leaves D1, however long it waits. It chooses its training writes in the cycle in which it leaves D2. When slot 0 leaves D2 alone, slot 0 chooses among its own candidates as it leaves, and slot 1 among its own when it follows. The writes are chosen in D2 and registered, so they reach the banks in the next cycle, together with the lookups of the pair two behind the one that trained. A single-port bank does one access a cycle, and a bank is given out in this order:
 
 1. The clearing sweep, while it runs, takes every bank.
 2. A training write whose PC equals the PC of a lookup in the same bank takes the bank, and that lookup is reported as marked, for either slot.
@@ -339,7 +339,7 @@ Clocks and scan
 
 ``axi_clk`` is half the core clock and synchronous to it, and the chip delivers the rising edges of both aligned at our pins. There are no asynchronous domains in function mode, so we put no synchronizers between the two clocks. Every path between them is timed as an ordinary synchronous path, over one core period, and we take no multicycle or false path between them. The AXI ports are timed against ``axi_clk`` itself, the clock that drives them at the boundary.
 
-Clock gates sit behind the ``clock_gate`` wrapper on the register-file rows, the queue entries, the event counters and the macro clock pins. Each has its test enable on ``scan_en``, so every gate is open during shift, and shift clocks every bank on every edge, as release 1.0 did. Synthesis in a CI dry run of commit 912e35c, whose RTL is release 1.1's, gave 110 clock gates, one for each register-file row, queue entry and counter and one for each macro clock pin.
+Clock gates sit behind the ``clock_gate`` wrapper on the register-file rows, the queue entries, the event counters and the macro clock pins. Each has its test enable on ``scan_en``, so every gate is open during shift, and shift clocks every bank on every edge, as release 1.0 did. Synthesis in a CI dry run of commit 912e35c, whose RTL is release 1.1's, gave 110 clock gates, one for each register-file row, queue entry and counter and one for each macro clock pin. A queue entry's gate opens when a write may use the entry's port, which dispatch knows before the marks, so the entry also takes a word when the instruction goes to the other queue or waits in D2. Such an entry is free, and the queue counts only the writes that are made.
 
 A macro clock gate adds its own delay between the tree and the macro pin, and that delay lands on every path launched from the bank's read data (case 18 of the design review). The clock-tree stage therefore treats the macro clock gates apart. It finds each macro clock pin by the Liberty clock pin of the macro and follows it back to its gate, and it takes the gates off ``clk`` before the tree is built, so that the builder does not give them a tree of their own. Each gate is placed beside its macro pin. For each pin the stage measures the arrival that release 1.0 gave it, with a BUFx12 fed as the nearest leaf buffer is, and takes that as the pin's target. It then feeds each gate from the input net of that leaf buffer, where release 1.0's BUFx12 hung, and gives it the cell of ``MACRO_GATE_CELLS`` that brings the pin nearest its target at both SS and FF. Feeding a gate from one or two tree levels higher was tried first and dropped, since the gates' long wires on the trunk slowed every flop below it. The stage reports every pin's target and arrival with the hold of the macros' inputs and the setup of the paths from their read data, before routing. The release 1.1 run records in runs/ give these figures. The stage has not yet run on the release 1.1 netlist.
 
@@ -416,7 +416,7 @@ Issue latency
 
 An instruction must issue within five cycles of reaching the port when its queue is empty and its operands are ready. In our pipeline D0, D1 and D2 come before I, so such an instruction issues three cycles after D0. A ready head never waits for an entry behind a head, and it waits for the other queue's head only when both need the same unit. The address pipe serves the bypass queue alone and there are two ALUs, so an ALU operation never waits, and a load, store address or fence waits only for room in the LSU request buffer. A store's data half likewise waits only for room in the store-data buffer. Only an MDU operation can wait for the other head, while older MDU operations take the MDU port first.
 
-These three cycles hold while D2 can move. D2 holds a pair only for the room that the pair takes, as the D2 row under Pipeline gives it, so an instruction waits there only while its own pair, which moves on whole, lacks room, and a window full of long operations delays issue as well. The ``test=latency`` run measures port-to-issue time with one queue full of waiting instructions and the other empty, both ways round, but it never fills the commit buffer or the free list.
+These three cycles hold while D2 can move. D2 holds an instruction only while it lacks its own room or an older instruction lacks room, as the D2 row under Pipeline gives it, and a window full of long operations delays issue as well. For example, with the main queue full, a pair of a load in slot 0 and a branch in slot 1 sends the load to the empty bypass queue at once, and the branch waits in D2. The ``test=latency`` run measures port-to-issue time with one queue full of waiting instructions and the other empty, both ways round, and with such a pair in each of four kinds, but it never fills the commit buffer or the free list.
 
 That leaves two cycles of the budget spare. We plan no stage in them now. If the wire to the far slice-table banks does not close within D1 and D2, a repeater stage can be added, and the latency table of the interface document then changes with it.
 

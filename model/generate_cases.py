@@ -42,6 +42,10 @@ RECORD_BURST = 14
 PHASE_PAUSE = 0
 PHASE_LOADS = 1
 PHASE_MDU = 2
+PHASE_LOAD_BESIDE_BRANCH = 3
+PHASE_LOAD_BESIDE_STORE = 4
+PHASE_MDU_BESIDE_LOAD = 5
+PHASE_MDU_BESIDE_STORE = 6
 CHECKPOINT_LIMIT = 160
 
 DATA_REGISTERS = ["t0", "t1", "t2", "a0", "a1", "a2", "a3", "a4", "a5", "a6", "a7",
@@ -198,15 +202,42 @@ def latency():
         items.append(("addi", "a0", "a0", 0x7FF))
         items.append(("slli", "a0", "a0", 20))
 
-    # One queue full of waiting instructions and the other empty, both ways round
+    # One queue full of waiting instructions and the other empty, both ways round, and then a pair whose slot 0
+    # meets the empty queue while slot 1 needs an entry of the full one
     slow_values = {}
     phases = []
     items.append(("li", "s2", SLOW_BASE))
-    for number, (kind, waiting) in enumerate([(PHASE_LOADS, 15), (PHASE_LOADS, 16), (PHASE_MDU, 15), (PHASE_MDU, 16)]):
+    kinds = [(PHASE_LOADS, 15), (PHASE_LOADS, 16), (PHASE_MDU, 15), (PHASE_MDU, 16),
+             (PHASE_LOAD_BESIDE_BRANCH, 16), (PHASE_LOAD_BESIDE_STORE, 16),
+             (PHASE_MDU_BESIDE_LOAD, 16), (PHASE_MDU_BESIDE_STORE, 16)]
+    for number, (kind, waiting) in enumerate(kinds):
         name = f"phase_{number}"
         slow = 0x10 * number
         items += [f"{name}:", ("lw", "t0", slow, "s2"), ("nop",)]
-        if kind == PHASE_LOADS:
+        if kind in (PHASE_LOAD_BESIDE_BRANCH, PHASE_LOAD_BESIDE_STORE):
+            # Branches that wait for the slow load fill the main queue, then a load off x0 in slot 0 beside a
+            # branch, or a store whose data half needs the main queue, in slot 1
+            slow_values[slow] = 0x0001_0700
+            for branch in range(waiting):
+                items += [f"{name}_wait_{branch}:", ("bne", "t0", "t0", (f"{name}_wait_{branch}", 8))]
+            items.append(("lw", "t1", 0x600 + 0x10 * number, "zero"))
+            if kind == PHASE_LOAD_BESIDE_BRANCH:
+                items.append(f"{name}_last:")
+                items.append(("bne", "t0", "t0", (f"{name}_last", 8)))
+            else:
+                items.append(("sw", "zero", 0x40, "t0"))
+        elif kind in (PHASE_MDU_BESIDE_LOAD, PHASE_MDU_BESIDE_STORE):
+            # Store addresses that wait for the slow load fill the bypass queue, then after a pause an MDU
+            # operation with ready operands in slot 0 beside a load, or a store whose address half needs the
+            # bypass queue, in slot 1
+            slow_values[slow] = 0x0001_0700
+            items += [("sb", "zero", byte, "t0") for byte in range(waiting)]
+            items.append(f"{name}_mdu:")
+            if kind == PHASE_MDU_BESIDE_LOAD:
+                items += [("mul", "t1", "a2", "a3"), ("lw", "t2", 0x600 + 0x10 * number, "zero")]
+            else:
+                items += [("mulh", "t1", "a2", "a3"), ("sw", "t0", 0x700 + 0x10 * number, "zero")]
+        elif kind == PHASE_LOADS:
             # Branches that wait for the slow load fill the main queue, loads off x0 meet the empty bypass queue
             for branch in range(waiting):
                 items += [f"{name}_wait_{branch}:", ("bne", "t0", "t0", (f"{name}_wait_{branch}", 8))]
@@ -239,12 +270,13 @@ def latency():
         start = pcs.index(program.labels[name])
         end = pcs.index(program.labels[f"{name}_end"])
         bursts.append({"start": start, "end": end, "pause": 4, "drain": 1, "kind": kind, "waiting": waiting})
-        if kind == PHASE_MDU:
+        if kind in (PHASE_MDU, PHASE_MDU_BESIDE_LOAD, PHASE_MDU_BESIDE_STORE):
             bursts.append({"start": pcs.index(program.labels[f"{name}_mdu"]), "end": end, "pause": 24, "drain": 0,
                            "kind": PHASE_PAUSE, "waiting": 0})
     return {"programs": [program], "data": data, "bursts": bursts,
             "note": "loads into an empty bypass queue beside busy ALU code and divide chains, "
-                    "and each queue empty while the other is full of waiting instructions"}
+                    "each queue empty while the other is full of waiting instructions, "
+                    "and slot 0 for the empty queue beside slot 1 for the full one"}
 
 
 def entry(name, head, setup):

@@ -1,8 +1,9 @@
 // Dispatch in three stages, from a two-entry skid buffer on the front-end port whose head is the D1 register.
 // D1 looks the pair up in the slice table and reads the map, producer table and scoreboard, with the writes of the
 // pair in D2 forwarded. D2 reads the marks, renames, steers each instruction to the main or bypass queue, writes the
-// queues and the commit buffer, and picks up to two producers to train. D2 holds its pair only while a queue that
-// the pair writes, the commit buffer or the free list has fewer free entries than the pair takes from it.
+// queues and the commit buffer, and picks up to two producers to train. D2 holds an instruction only while a queue
+// that it writes, the commit buffer or the free list lacks its entry. When only slot 1 lacks room, slot 0 leaves alone
+// and slot 1 moves into slot 0's place, with its mark, while the pair in D1 waits.
 module dispatch
   import wattrelos_pkg::*;
 (
@@ -33,6 +34,7 @@ module dispatch
   input logic main_room_for_one,
   input logic main_room_for_two,
   output logic [1:0] main_write_valid,
+  output logic [1:0] main_write_possible,
   output issue_control_t [1:0] main_write_control,
   output logic [1:0][$bits(issue_payload_t)-1:0] main_write_payload,
   output logic [1:0] main_write_ready1,
@@ -40,6 +42,7 @@ module dispatch
   input logic bypass_room_for_one,
   input logic bypass_room_for_two,
   output logic [1:0] bypass_write_valid,
+  output logic [1:0] bypass_write_possible,
   output issue_control_t [1:0] bypass_write_control,
   output logic [1:0][$bits(issue_payload_t)-PREDICTION_BITS-1:0] bypass_write_payload,
   output logic [1:0] bypass_write_ready1,
@@ -133,6 +136,8 @@ module dispatch
   inside_pair_t d2_inside;
   logic d2_stall;
   logic d2_advance;
+  logic d2_shift;
+  logic [1:0] d2_leave;
   logic [1:0] d2_writes;
   logic [1:0] d2_mark;
   logic [1:0][TAG_BITS-1:0] new_tag;
@@ -301,10 +306,17 @@ module dispatch
     end
   end
 
+  slot_t [1:0] final_slot;
+  slot_t shifted;
+
   always_ff @(posedge clock) begin
     if (d1_advance) begin
       d2 <= d1_read;
       d2_inside <= d1_inside;
+    end else if (d2_shift) begin
+      d2[0] <= shifted;
+      d2[1].valid <= 1'b0;
+      d2_inside <= '0;
     end else begin
       d2[0].ready1 <= d2[0].ready1 | wake_match(d2[0].tag1, wake);
       d2[0].ready2 <= d2[0].ready2 | wake_match(d2[0].tag2, wake);
@@ -327,8 +339,6 @@ module dispatch
   assign new_tag[0] = free_tag[0];
   assign new_tag[1] = d2_writes[0] ? free_tag[1] : free_tag[0];
 
-  slot_t [1:0] final_slot;
-
   always_comb begin
     final_slot = d2;
     if (d2_inside.source1) begin
@@ -350,7 +360,14 @@ module dispatch
     end
   end
 
-  assign rename_valid = d2_writes & {2{d2_advance}};
+  // Slot 1 as it moves into slot 0's place, with the sources that slot 0 wrote
+  always_comb begin
+    shifted = final_slot[1];
+    shifted.ready1 = final_slot[1].ready1 | wake_match(final_slot[1].tag1, wake);
+    shifted.ready2 = final_slot[1].ready2 | wake_match(final_slot[1].tag2, wake);
+  end
+
+  assign rename_valid = d2_writes & d2_leave;
   assign rename_register[0] = d2[0].rd;
   assign rename_register[1] = d2[1].rd;
   assign rename_tag = new_tag;
@@ -363,6 +380,8 @@ module dispatch
   logic [1:0] steered;
   logic [1:0] bound_main;
   logic [1:0] bound_bypass;
+  logic [1:0] may_main;
+  logic [1:0] may_bypass;
   logic [1:0] to_main;
   logic [1:0] to_bypass;
   issue_control_t [1:0] main_control;
@@ -394,8 +413,10 @@ module dispatch
     assign movable[slot] = live & steerable;
     assign bound_main[slot] = fixed_main[slot] | (movable[slot] & ~steered[slot]);
     assign bound_bypass[slot] = fixed_bypass[slot] | (movable[slot] & steered[slot]);
-    assign to_main[slot] = d2_advance & bound_main[slot];
-    assign to_bypass[slot] = d2_advance & bound_bypass[slot];
+    assign may_main[slot] = fixed_main[slot] | movable[slot];
+    assign may_bypass[slot] = fixed_bypass[slot] | movable[slot];
+    assign to_main[slot] = d2_leave[slot] & bound_main[slot];
+    assign to_bypass[slot] = d2_leave[slot] & bound_bypass[slot];
 
     // Main queue: a store enters as its data half
     always_comb begin
@@ -450,7 +471,7 @@ module dispatch
       commit_entry.old_tag = entry.old_tag;
     end
 
-    assign commit_write_valid[slot] = d2_advance & entry.valid;
+    assign commit_write_valid[slot] = d2_leave[slot] & entry.valid;
     assign commit_write_entry[slot] = commit_entry;
     assign commit_write_complete[slot] = entry.trap;
     assign commit_write_store[slot] = is_store & ~entry.trap;
@@ -459,7 +480,7 @@ module dispatch
     logic train_live;
     logic address_source;
 
-    assign train_live = d2_advance & train_enable & entry.valid;
+    assign train_live = d2_leave[slot] & train_enable & entry.valid;
     assign address_source = (entry.unit == UNIT_LOAD) | is_store;
     assign candidate_valid[2 * slot] = train_live & entry.uses1 & (address_source | d2_mark[slot])
                                      & entry.producer1_valid & ~entry.producer1_mark;
@@ -469,10 +490,12 @@ module dispatch
     assign candidate_pc[2 * slot + 1] = entry.producer2_pc;
   end
 
-  // D2 waits only for the entries that its pair takes. The marks come late from the banks, so the stall is formed
-  // for each way the pair can be steered and the marks select one.
+  // D2 waits only for the entries that its instructions take. The marks come late from the banks, so each stall is
+  // formed for each way the instructions can be steered and the marks select one. Slot 0's own stall decides
+  // whether it leaves, and the stall of both whether D2 empties.
   logic [3:0] stall_if_steered;
   logic [3:0] advance_if_steered;
+  logic [1:0] first_stall_if_steered;
   logic commit_short;
   logic free_short;
 
@@ -495,9 +518,31 @@ module dispatch
     end
   end
 
+  always_comb begin
+    for (int choice = 0; choice < 2; choice++) begin
+      logic main_short;
+      logic bypass_short;
+
+      main_short = (fixed_main[0] | (movable[0] & ~1'(choice))) & ~main_room_for_one;
+      bypass_short = (fixed_bypass[0] | (movable[0] & 1'(choice))) & ~bypass_room_for_one;
+      first_stall_if_steered[choice] = main_short | bypass_short | ~commit_room_for_one
+                                     | (d2_writes[0] & ~free_room_for_one);
+    end
+  end
+
   assign d2_stall = stall_if_steered[steered];
   assign d2_advance = d2_valid & ~d2_stall;
+  assign d2_leave[0] = d2_valid & ~first_stall_if_steered[steered[0]];
+  assign d2_leave[1] = d2_advance;
+  assign d2_shift = d2_leave[0] & ~d2_advance;
   assign d1_advance = advance_if_steered[steered];
+
+  // Queue ports that a write may use this cycle, known before the marks. The queues open the clock gates of those
+  // entries, which are free, and take only the ports that write_valid sets.
+  assign main_write_possible[0] = d2_valid & (|may_main) & main_room_for_one;
+  assign main_write_possible[1] = d2_valid & (&may_main) & main_room_for_two;
+  assign bypass_write_possible[0] = d2_valid & (|may_bypass) & bypass_room_for_one;
+  assign bypass_write_possible[1] = d2_valid & (&may_bypass) & bypass_room_for_two;
 
   // Queue writes, packed from port 0
   always_comb begin
@@ -566,6 +611,7 @@ module dispatch
     .sweep_busy(sweep_busy),
     .lookup_present(skid_valid),
     .lookup_request(d1_advance),
+    .lookup_shift(d2_shift),
     .lookup_valid(d1_slot_valid),
     .lookup_pc({d1_pc[1][31:2], d1_pc[0][31:2]}),
     .compare_tag(compare_tag),

@@ -1,7 +1,9 @@
 // In-order issue queue of 16 entries, written two a cycle at the tail and issued up to two a cycle from the head.
 // The array is split by position parity into two banks of eight, so the two writes and any two consecutive reads
 // fall in different banks. The head and the entry behind it are held in registers with their source-ready bits,
-// refilled each edge, and the payload of an issued entry is read from the array in the following cycle.
+// refilled each edge, and the payload of an issued entry is read from the array in the following cycle. An entry's
+// clock gate opens when a write may use its port, which dispatch knows before the marks, and a free entry clocked
+// without a write only takes a word that nothing reads.
 module issue_queue
   import wattrelos_pkg::*;
 #(
@@ -11,6 +13,7 @@ module issue_queue
   input logic clear,
   input logic scan_enable,
   input logic [1:0] write_valid,
+  input logic [1:0] write_possible,
   input issue_control_t [1:0] write_control,
   input logic [1:0][PAYLOAD_BITS-1:0] write_payload,
   input logic [1:0] write_ready1,
@@ -44,7 +47,7 @@ module issue_queue
 
   // Two banks by position parity, so each bank takes one of the two writes
   logic [ROW_BITS-1:0] tail_next_row;
-  logic [1:0] bank_write;
+  logic [1:0] bank_write_possible;
   logic [1:0][ROW_BITS-1:0] bank_write_row;
   issue_control_t [1:0] bank_write_control;
   logic [1:0][PAYLOAD_BITS-1:0] bank_write_payload;
@@ -56,7 +59,7 @@ module issue_queue
       logic from_port1;
 
       from_port1 = (tail[0] != 1'(bank));
-      bank_write[bank] = from_port1 ? write_valid[1] : write_valid[0];
+      bank_write_possible[bank] = from_port1 ? write_possible[1] : write_possible[0];
       bank_write_row[bank] = from_port1 ? tail_next_row : tail[POINTER_BITS-1:1];
       bank_write_control[bank] = from_port1 ? write_control[1] : write_control[0];
       bank_write_payload[bank] = from_port1 ? write_payload[1] : write_payload[0];
@@ -74,7 +77,7 @@ module issue_queue
       issue_control_t stored_control;
       logic [PAYLOAD_BITS-1:0] stored_payload;
 
-      assign write_here = bank_write[bank] & (bank_write_row[bank] == ROW_BITS'(row));
+      assign write_here = bank_write_possible[bank] & (bank_write_row[bank] == ROW_BITS'(row));
 
       clock_gate entry_gate (
         .clock(clock),
@@ -227,5 +230,15 @@ module issue_queue
   assign head_ready = head_ready1_q & head_ready2_q;
   assign room_for_one = (count <= (POINTER_BITS+1)'(ENTRIES - 1));
   assign room_for_two = (count <= (POINTER_BITS+1)'(ENTRIES - 2));
+
+  // Every write finds its gate open, and every open gate a free entry
+  always_ff @(posedge clock) begin
+    assert (clear || (write_valid & ~write_possible) == 2'b00)
+    else $error("issue_queue %m: write without its clock gate");
+    assert (clear || !write_possible[0] || room_for_one)
+    else $error("issue_queue %m: gate opened on an occupied entry");
+    assert (clear || !write_possible[1] || room_for_two)
+    else $error("issue_queue %m: gate opened on an occupied entry");
+  end
 
 endmodule

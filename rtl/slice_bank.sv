@@ -3,6 +3,7 @@
 // The clearing sweep goes first. A write with the PC of a lookup here takes the bank and that lookup is reported
 // as marked. Otherwise slot 0's lookup reads, then slot 1's, then the older write.
 // The macro's clock runs only in a cycle with the sweep, a training write or a D1 lookup candidate in this bank.
+// A read holds in the macro through later writes, so a lookup held in D2 keeps its word until the next lookup.
 module slice_bank
   import wattrelos_pkg::*;
 #(
@@ -14,6 +15,7 @@ module slice_bank
   input logic sweep_active,
   input logic [5:0] sweep_row,
   input logic lookup_request,
+  input logic lookup_shift,
   input logic [1:0] lookup_candidate,
   input logic [1:0] lookup_valid,
   input logic [1:0][29:0] lookup_pc,
@@ -134,6 +136,8 @@ module slice_bank
       served <= '0;
     end else if (lookup_request) begin
       served <= lookup_read;
+    end else if (lookup_shift) begin
+      served <= {1'b0, served[1]};
     end
   end
 

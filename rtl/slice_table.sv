@@ -1,7 +1,8 @@
 // PC-indexed slice table of 1,024 entries in 16 banks, with the bank from PC[5:2], the row from PC[11:6] and the
 // tag PC[31:12]. D1 sends up to two lookups and D2 reads the marks, while training writes from D2 are registered and
-// meet the next cycle's lookups in the banks, each of which grants itself in the documented order. After reset and on
-// request a sweep writes every row invalid in 64 cycles, while lookups miss and training is dropped uncounted.
+// meet the next cycle's lookups in the banks, each of which grants itself in the documented order. When slot 0 leaves
+// D2 alone, slot 1's mark moves to slot 0. After reset and on request a sweep writes every row invalid in 64 cycles,
+// while lookups miss and training is dropped uncounted.
 module slice_table
   import wattrelos_pkg::*;
 (
@@ -12,6 +13,7 @@ module slice_table
   output logic sweep_busy,
   input logic lookup_present,
   input logic lookup_request,
+  input logic lookup_shift,
   input logic [1:0] lookup_valid,
   input logic [1:0][29:0] lookup_pc,
   input logic [1:0][19:0] compare_tag,
@@ -91,6 +93,7 @@ module slice_table
       .sweep_active(sweep_active),
       .sweep_row(sweep_row),
       .lookup_request(lookup_request),
+      .lookup_shift(lookup_shift),
       .lookup_candidate(lookup_candidate),
       .lookup_valid(lookup_active),
       .lookup_pc(lookup_pc),
@@ -130,6 +133,8 @@ module slice_table
       forced_q <= '0;
     end else if (lookup_request) begin
       forced_q <= any_forced;
+    end else if (lookup_shift) begin
+      forced_q <= {1'b0, forced_q[1]};
     end
   end
 

@@ -129,6 +129,7 @@ module wattrelos
   logic main_room_for_one;
   logic main_room_for_two;
   logic [1:0] main_write_valid;
+  logic [1:0] main_write_possible;
   issue_control_t [1:0] main_write_control;
   logic [1:0][PAYLOAD_BITS-1:0] main_write_payload;
   logic [1:0] main_write_ready1;
@@ -136,6 +137,7 @@ module wattrelos
   logic bypass_room_for_one;
   logic bypass_room_for_two;
   logic [1:0] bypass_write_valid;
+  logic [1:0] bypass_write_possible;
   issue_control_t [1:0] bypass_write_control;
   logic [1:0][BYPASS_PAYLOAD_BITS-1:0] bypass_write_payload;
   logic [1:0] bypass_write_ready1;
@@ -180,6 +182,7 @@ module wattrelos
     .main_room_for_one(main_room_for_one),
     .main_room_for_two(main_room_for_two),
     .main_write_valid(main_write_valid),
+    .main_write_possible(main_write_possible),
     .main_write_control(main_write_control),
     .main_write_payload(main_write_payload),
     .main_write_ready1(main_write_ready1),
@@ -187,6 +190,7 @@ module wattrelos
     .bypass_room_for_one(bypass_room_for_one),
     .bypass_room_for_two(bypass_room_for_two),
     .bypass_write_valid(bypass_write_valid),
+    .bypass_write_possible(bypass_write_possible),
     .bypass_write_control(bypass_write_control),
     .bypass_write_payload(bypass_write_payload),
     .bypass_write_ready1(bypass_write_ready1),
@@ -270,6 +274,7 @@ module wattrelos
     .clear(core_reset | flush),
     .scan_enable(scan_en),
     .write_valid(main_write_valid),
+    .write_possible(main_write_possible),
     .write_control(main_write_control),
     .write_payload(main_write_payload),
     .write_ready1(main_write_ready1),
@@ -292,6 +297,7 @@ module wattrelos
     .clear(core_reset | flush),
     .scan_enable(scan_en),
     .write_valid(bypass_write_valid),
+    .write_possible(bypass_write_possible),
     .write_control(bypass_write_control),
     .write_payload(bypass_write_payload),
     .write_ready1(bypass_write_ready1),

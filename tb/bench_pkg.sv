@@ -37,6 +37,10 @@ package bench_pkg;
   localparam int PHASE_PAUSE = 0;
   localparam int PHASE_LOADS = 1;
   localparam int PHASE_MDU = 2;
+  localparam int PHASE_LOAD_BESIDE_BRANCH = 3;
+  localparam int PHASE_LOAD_BESIDE_STORE = 4;
+  localparam int PHASE_MDU_BESIDE_LOAD = 5;
+  localparam int PHASE_MDU_BESIDE_STORE = 6;
   localparam int LATENCY_LIMIT = 5;
 
   // AXI register map

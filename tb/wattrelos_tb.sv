@@ -686,7 +686,7 @@ module wattrelos_tb;
         if (accepted_mdu.size() == 0) fail(cycle, "MDU request with no MDU operation taken");
         taken = accepted_mdu.pop_front();
         issue = cycle - 3;
-        if (taken.phase >= 0 && burst_kind[taken.phase] == PHASE_MDU && previous_mdu_issue <= taken.cycle + 2) begin
+        if (taken.phase >= 0 && mdu_phase(burst_kind[taken.phase]) && previous_mdu_issue <= taken.cycle + 2) begin
           mdu_samples = mdu_samples + 1;
           add_sample(taken, issue);
         end
@@ -696,9 +696,19 @@ module wattrelos_tb;
     end
   end
 
+  function automatic logic mdu_phase(input int kind);
+    return kind == PHASE_MDU || kind == PHASE_MDU_BESIDE_LOAD || kind == PHASE_MDU_BESIDE_STORE;
+  endfunction
+
   function automatic string phase_name(input int burst);
-    if (burst_kind[burst] == PHASE_LOADS) return $sformatf("loads behind %0d waiting branches", burst_waiting[burst]);
-    return $sformatf("MDU operations behind %0d waiting store addresses", burst_waiting[burst]);
+    case (burst_kind[burst])
+      PHASE_LOADS: return $sformatf("loads behind %0d waiting branches", burst_waiting[burst]);
+      PHASE_MDU: return $sformatf("MDU operations behind %0d waiting store addresses", burst_waiting[burst]);
+      PHASE_LOAD_BESIDE_BRANCH: return $sformatf("a load beside a branch behind %0d waiting branches", burst_waiting[burst]);
+      PHASE_LOAD_BESIDE_STORE: return $sformatf("a load beside a store behind %0d waiting branches", burst_waiting[burst]);
+      PHASE_MDU_BESIDE_LOAD: return $sformatf("an MDU operation beside a load behind %0d waiting store addresses", burst_waiting[burst]);
+      default: return $sformatf("an MDU operation beside a store behind %0d waiting store addresses", burst_waiting[burst]);
+    endcase
   endfunction
 
   // AXI accesses
@@ -1195,7 +1205,7 @@ module wattrelos_tb;
       end
       $display("FIGURE issue_latency %0d", latency_worst);
       if (latency_samples < 40 || latency_samples_with_divide < 10) fail(cycle, "too few issue latency samples");
-      if (burst_total != 6) fail(cycle, $sformatf("%0d bursts in the case, expected 6", burst_total));
+      if (burst_total != 12) fail(cycle, $sformatf("%0d bursts in the case, expected 12", burst_total));
       for (int burst = 0; burst < burst_total; burst++) begin
         if (burst_kind[burst] != PHASE_PAUSE && phase_samples[burst] == 0) fail(cycle, {"no issue latency sample in the phase of ", phase_name(burst)});
       end
