@@ -550,7 +550,7 @@ Issue is not visible at the ports, so the bench times a load's issue from ``lsu_
    * - ``test=latency``
      - Loads into an empty bypass queue beside ready ALU work and divide chains in the main queue. Then four phases, each behind a load that the LSU keeps back for 120 cycles. In two, 15 and then 16 branches that wait for that load fill the main queue, and loads follow for the empty bypass queue. In the other two, 15 and then 16 stores whose address halves wait for it fill the bypass queue, and ``mul``, ``mulh``, ``mulhsu`` and ``mulhu`` follow for the empty main queue. Prints ``FIGURE issue_latency``, the worst port-to-issue time of all these samples, and fails on any sample over 5 cycles.
    * - ``test=pointer_chase``
-     - The loop of review finding 1, the loop under Learning a slice, slices spread over all 16 banks and over several rows and pages, 32 same-PC loops (one for each bank and lookup slot) and a loop with two writes in one bank, and six iterations of a loop from a cleared table whose jump and its target share bank 4, so that the target is trained by rule 2 of the bank order. The counters ``retired``, ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are read at 118 checkpoints, and their differences are compared exactly with the model's slice table. The last loop must give 15, 10 and 0. The 2 windows in which a lookup can take a write's bank are checked on the retire count only.
+     - The loop of review finding 1, the loop under Learning a slice, slices spread over all 16 banks and over several rows and pages, 32 same-PC loops (one for each bank and lookup slot) and a loop with two writes in one bank, and six iterations of a loop from a cleared table whose jump and its target share bank 4, so that the target is trained by rule 2 of the bank order, and a loop entered at its last pair, whose training write of a producer in bank 1 reaches the bank during the front end's pause before the loop, with no lookup beside it. The counters ``retired``, ``bypass_dispatched``, ``training_written`` and ``training_dropped`` are read at 122 checkpoints, and their differences are compared exactly with the model's slice table. The loop from a cleared table must give 15, 10 and 0. The 2 windows in which a lookup can take a write's bank are checked on the retire count only.
    * - ``test=pointer_chase_unsteered``
      - The same program with steering and training off. The bypass count is exact in every window.
    * - ``test=mispredict_trap``

@@ -509,6 +509,37 @@ def bank_order_loop(following):
     ]
 
 
+def pause_write_loop(head, iterations, following):
+    """A producer in bank 1 trained by the pair that the front end's pause before the loop follows.
+
+    The section jumps into the loop's last three instructions, so the pair of the load and the branch, which
+    trains the producer at head + 12, is the last pair before the pause at the loop head. Its write reaches
+    bank 1 while D1 is empty, by the way without lookups, in row 2 of the bank at head 0x78. The producer is
+    marked from the first iteration on only if that write lands in its own row.
+    """
+    assert head % 0x100 == 0x78
+    start = 0x0001_1800
+    return [
+        "pause_write:",
+        ("li", "s2", start),
+        ("li", "s3", start + 8 * iterations),
+        ("nop",),
+        ("j", "pause_write_producer"),
+        ("org", head),
+        "pause_write_loop:",
+        ("addi", "s2", "s2", 8),
+        ("nop",),
+        ("nop",),
+        "pause_write_producer:",
+        ("lui", "s4", 0x10),
+        ("lw", "zero", 0, "s4"),
+        "pause_write_branch:",
+        ("bne", "s2", "s3", "pause_write_loop"),
+        ("loop_predictor", "pause_write_branch", iterations),
+        ("j", following),
+    ]
+
+
 def slice_checkpoints(case, heads, margin=2, whole=()):
     """Front-end pauses around the steady iterations of each loop, and the counts expected between them.
 
@@ -602,11 +633,12 @@ def pointer_chase():
         following = f"same_pc_{number + 1}" if number + 1 < len(meetings) else "double_write"
         items += same_pc_loop(number, address, orders[order], same_pc_iterations, following)
     items += double_write_loop(0x0BAD_0D90, same_pc_iterations, "bank_order")
-    items += bank_order_loop("finish")
+    items += bank_order_loop("pause_write")
+    items += pause_write_loop(0x0002_5678, same_pc_iterations, "finish")
     items += [("org", 0x300), "finish:"] + dump()
     program = Program(items + HANDLER)
     heads = ["sweep_0_loop", "sweep_1_loop", "spread_a_loop", "spread_b_loop", "chase_loop", "example_loop"]
-    heads += [f"same_pc_{number}_loop" for number in range(len(meetings))] + ["double_write_loop"]
+    heads += [f"same_pc_{number}_loop" for number in range(len(meetings))] + ["double_write_loop", "pause_write_loop"]
     case = {"programs": [program], "data": data,
             "note": "slice training on register sweeps, spread slices, pointer chasing, same-PC meetings, double writes "
                     "and two lookups in one bank against a write"}
