@@ -40,8 +40,10 @@ define run
 endef
 
 # A stage whose router stops on a pin without access point lists that pin's
-# net and ends with status 3 (flow/reroute.tcl). It then runs again from its
-# input, at most three times in all, and each attempt's log is kept.
+# net and ends with status 3 (flow/reroute.tcl), as does the ECO stage when a
+# net comes out of its reroute over the slew limit (flow/eco.tcl). It then
+# runs again from its input, at most three times in all, and each attempt's
+# log is kept.
 define run_retry
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "$(1): $(BUILD)/logs/$(1).log"
@@ -51,7 +53,7 @@ define run_retry
 	  status=$$?; \
 	  cp $(BUILD)/logs/$(1).log $(BUILD)/logs/$(1)_attempt$$attempt.log; \
 	  [ $$status -eq 3 ] || break; \
-	  echo "$(1): attempt $$attempt stopped on a pin without access point, $$(wc -l < $(3)) nets listed in $(3)"; \
+	  echo "$(1): attempt $$attempt stopped and listed nets for the next, running again from its input"; \
 	done; \
 	[ $$status -eq 0 ] || { tail -n 40 $(BUILD)/logs/$(1).log; echo "$(1) failed"; exit 1; }
 endef

@@ -97,6 +97,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb $(STAMPS)/extract
 
 # Last timing repair on the extracted routes
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
+	@rm -f $(BUILD)/8_eco_slew_nets.txt
 	$(call run_retry,8_eco,$(OPENROAD) flow/eco.tcl,$(BUILD)/8_eco_retry_nets.txt)
 
 $(BUILD)/9_final.odb: $(BUILD)/$(FINISH_FROM).odb $(STAMPS)/finish

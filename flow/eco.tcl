@@ -57,8 +57,24 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-set slow_nets [lsort -unique $slow_nets]
-puts "nets over the slew limit on the extracted routes: [llength $slow_nets]"
+puts "nets over the slew limit on the extracted routes: [llength [lsort -unique $slow_nets]]"
+
+# Nets that an earlier attempt's reroute left over the limit, among them
+# those that repair_design built on estimated parasitics
+set slew_list $::env(BUILD)/8_eco_slew_nets.txt
+set listed_nets {}
+if {[file exists $slew_list]} {
+  set channel [open $slew_list]
+  set listed_nets [split [string trim [read $channel]] \n]
+  close $channel
+  foreach net_name $listed_nets {
+    if {[$block findNet $net_name] eq "NULL"} {
+      error "$slew_list lists $net_name, which this attempt did not build"
+    }
+  }
+  puts "nets listed by an earlier attempt: [llength $listed_nets]"
+}
+set slow_nets [lsort -unique [concat $slow_nets $listed_nets]]
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set split_number 0
 foreach net_name $slow_nets {
@@ -181,5 +197,30 @@ puts $channel "electrical violations $electrical"
 close $channel
 if {$electrical > 0} {
   file rename -force $::env(BUILD)/8_eco.odb $::env(BUILD)/8_eco_failed.odb
+
+  # A net not yet split is listed, and the stage ends with status 3 so that
+  # the next attempt splits it with the others (Makefile, run_retry). In run
+  # release_1_2_split a repeater's net from repair_design came out of the
+  # reroute 0.7 ps over the limit.
+  set new_nets {}
+  set channel [open $reports/8_eco_electrical.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set net_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+      if {[lsearch -exact $listed_nets $net_name] < 0 && [lsearch -exact $new_nets $net_name] < 0} {
+        lappend new_nets $net_name
+      }
+    }
+  }
+  close $channel
+  if {[llength $new_nets] > 0} {
+    set channel [open $slew_list a]
+    foreach net_name $new_nets {
+      puts $channel $net_name
+    }
+    close $channel
+    puts "$electrical slew or capacitance violations after the ECO on [llength $new_nets] nets not split yet, listed in $slew_list"
+    exit 3
+  }
   error "$electrical slew or capacitance violations after the ECO, listed in $reports/8_eco_electrical.rpt"
 }
