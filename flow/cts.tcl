@@ -182,11 +182,13 @@ puts "Register rows: $rows rebuilt, $removed_buffers builder's buffers removed, 
 # point, up to 20 um from its flops. Where a leaf's box, buffer included,
 # has a half perimeter of more than LEAF_SPLIT_SPAN um, its buffer moves to
 # the middle of its flops, and a leaf of more than LEAF_SPLIT_SINKS flops
-# gets a second BUFx12, fed from the same net, for one half of them.
+# gets a second BUFx12, fed from the same net, for one half of them. The
+# builder's leaves of clk and clk_regs (clkbuf_leaf_*) are taken too: one of
+# 30 flops over 61 um reached 74.4 ps at TT (run release_1_2_split).
 set split_leaves 0
 set moved_leaves 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CTS_BUFFER) || ![regexp {^clkbuf_[0-9]} [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne $::env(CTS_BUFFER) || ![regexp {^clkbuf_([0-9]|leaf_)} [$inst getName]]} {
     continue
   }
   set leaf_net [[$inst findITerm Y] getNet]
