@@ -123,10 +123,45 @@ foreach net_name $slow_nets {
   [$buffer findITerm Y] connect $far_net
   puts "split $net_name: [llength $far] of [llength $loads] loads behind eco_split_buffer$split_number"
 }
+# Clock leaves over the slew limit. Sign-off holds clock pins to 60 ps at
+# TT, and our corners are SS and FF. The worst clock pins of runs
+# release_1_2_split and release_1_2_leaves had 0.89 to 0.91 of their SS slew
+# at TT, so a leaf buffer with a flop pin over ECO_CLOCK_SLEW_PS at SS on the
+# extracted routes becomes a BUFx24. In run release_1_2_leaves the leaf of
+# register row 45 came out of detailed routing with 41% more wire than in
+# run release_1_2_split and 63.0 ps at TT.
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_UPSIZE)]
+set upsized_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set leaf [$driver getInst]
+  if {[[$leaf getMaster] getName] ne $::env(CTS_BUFFER)} {
+    error "[get_full_name $pin] is over $::env(ECO_CLOCK_SLEW_PS) ps at SS behind [$leaf getName], not a $::env(CTS_BUFFER)"
+  }
+  if {[lsearch -exact $upsized_leaves $leaf] < 0} {
+    lappend upsized_leaves $leaf
+  }
+}
+foreach leaf $upsized_leaves {
+  $leaf swapMaster $leaf_master
+  puts "clock leaf [$leaf getName] made a $::env(CLOCK_LEAF_UPSIZE)"
+}
+puts "clock leaves over $::env(ECO_CLOCK_SLEW_PS) ps at SS: [llength $upsized_leaves]"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 hold_repair
 set locked {}
 foreach inst [$block getInsts] {
+  if {[lsearch -exact $upsized_leaves $inst] >= 0} {
+    continue
+  }
   if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -183,6 +218,7 @@ puts $channel $before
 puts $channel $after
 puts $channel "cells touched [llength $touched] of [llength [dict keys $placed]] before the ECO"
 puts $channel "router violations $violations"
+puts $channel "clock leaves made a $::env(CLOCK_LEAF_UPSIZE): [llength $upsized_leaves]"
 close $channel
 report_tns -max -digits 1 >> $reports/8_eco_summary.rpt
 report_tns -min -digits 1 >> $reports/8_eco_summary.rpt
