@@ -101,7 +101,7 @@ $(BUILD)/8_route.spef: $(BUILD)/8_route.odb $(STAMPS)/extract
 
 # Last timing repair on the extracted routes
 $(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
-	@rm -f $(BUILD)/8_eco_slew_nets.txt
+	@rm -f $(BUILD)/8_eco_slew_nets.txt $(BUILD)/8_eco_first.odb $(BUILD)/8_eco_first.spef
 	$(call run_retry,8_eco,$(OPENROAD) flow/eco.tcl,$(BUILD)/8_eco_retry_nets.txt)
 
 $(BUILD)/9_final.odb: $(BUILD)/$(FINISH_FROM).odb $(STAMPS)/finish

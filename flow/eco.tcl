@@ -5,7 +5,12 @@ source flow/electrical.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
-read_db $::env(BUILD)/8_route.odb
+# Input. A first pass that leaves hold under zero on its extracted routes
+# writes 8_eco_first, and the next attempt repairs that database again.
+set hold_pass_input $::env(BUILD)/8_eco_first
+set second_pass [file exists $hold_pass_input.odb]
+set input [expr {$second_pass ? $hold_pass_input : "$::env(BUILD)/8_route"}]
+read_db $input.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -17,8 +22,8 @@ set reports $::env(BUILD)/reports
 # Timing on the extracted routes. Extraction drops the router's patches from
 # the database in memory, so the routed database is extracted in a session of
 # its own and this one reads the result.
-read_spef -corner slow $::env(BUILD)/8_route.spef
-read_spef -corner fast $::env(BUILD)/8_route.spef
+read_spef -corner slow $input.spef
+read_spef -corner fast $input.spef
 
 proc slack_line {label} {
   return [format "%s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $label \
@@ -142,6 +147,10 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   set leaf [$driver getInst]
+  if {[[$leaf getMaster] getName] eq $::env(CLOCK_LEAF_UPSIZE)} {
+    puts "[get_full_name $pin] is still over $::env(ECO_CLOCK_SLEW_PS) ps at SS behind [$leaf getName]"
+    continue
+  }
   if {[[$leaf getMaster] getName] ne $::env(CTS_BUFFER)} {
     error "[get_full_name $pin] is over $::env(ECO_CLOCK_SLEW_PS) ps at SS behind [$leaf getName], not a $::env(CTS_BUFFER)"
   }
@@ -259,4 +268,21 @@ if {$electrical > 0} {
     exit 3
   }
   error "$electrical slew or capacitance violations after the ECO, listed in $reports/8_eco_electrical.rpt"
+}
+
+# Hold on the extracted routes. The reroute of an upsized clock leaf moves
+# its arrival, which the hold repair before it cannot see. In run
+# release_1_2_leaves row 38's leaf came out about 16 ps earlier at FF and a
+# scan link from it missed hold by 6.4 ps. A first pass under zero hands its
+# database to a second pass (status 3, run_retry), which repairs it again.
+set hold_slack [sta::worst_slack -min -scene fast]
+if {$hold_slack < 0} {
+  if {$second_pass} {
+    file rename -force $::env(BUILD)/8_eco.odb $::env(BUILD)/8_eco_failed.odb
+    error [format "hold WNS %.1f ps at FF after the second pass" $hold_slack]
+  }
+  file rename -force $::env(BUILD)/8_eco.odb $hold_pass_input.odb
+  file rename -force $::env(BUILD)/8_eco.spef $hold_pass_input.spef
+  puts [format "hold WNS %.1f ps at FF after the first pass, which the next attempt repairs" $hold_slack]
+  exit 3
 }
