@@ -70,7 +70,12 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
 # spacing rule, which crowded the array's bins (run closure_td). Each row's
 # buffers go, its gate becomes an ICGx4 in the middle of its flops, and
 # ROW_LEAF_BUFFERS BUFx12 under it each drive one part of the flops, cut by
-# halving across the longer side of their box.
+# halving across the longer side of their box. Four leaves of 8 flops left a
+# pin at 68.3 ps at SS behind a leaf input of 207 ps (run release_1_2_leaves).
+# Eight leaves at their flops' middle took the rows' worst pin to 34.7 ps at
+# global route, but the gate's longer net then reached 276 ps at a leaf
+# input, so each leaf sits ROW_LEAF_PULL of the way from its flops' middle
+# towards the gate.
 proc bisect {sinks parts} {
   if {$parts <= 1 || [llength $sinks] < 2} {
     return [list $sinks]
@@ -150,7 +155,8 @@ foreach row_net [$block getNets] {
   # Gate in the middle of its flops
   set gate [[$row_net getFirstOutput] getInst]
   $gate swapMaster $row_gate_master
-  $gate setLocation {*}[centroid $sinks]
+  lassign [centroid $sinks] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
 
   # One leaf buffer for each part
@@ -161,7 +167,10 @@ foreach row_net [$block getNets] {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $row_net
     [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[centroid $part]
+    lassign [centroid $part] part_x part_y
+    set buffer_x [expr {round($part_x + $::env(ROW_LEAF_PULL) * ($gate_x - $part_x))}]
+    set buffer_y [expr {round($part_y + $::env(ROW_LEAF_PULL) * ($gate_y - $part_y))}]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     foreach sink $part {
       [lindex $sink 0] connect $net
