@@ -5,11 +5,11 @@ source flow/electrical.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(THREADS)
-# Input. A first pass that leaves hold under zero on its extracted routes
-# writes 8_eco_first, and the next attempt repairs that database again.
-set hold_pass_input $::env(BUILD)/8_eco_first
-set second_pass [file exists $hold_pass_input.odb]
-set input [expr {$second_pass ? $hold_pass_input : "$::env(BUILD)/8_route"}]
+# Input. A first pass that leaves setup or hold under zero on its extracted
+# routes writes 8_eco_first, and the next attempt repairs that database again.
+set first_pass_output $::env(BUILD)/8_eco_first
+set second_pass [file exists $first_pass_output.odb]
+set input [expr {$second_pass ? $first_pass_output : "$::env(BUILD)/8_route"}]
 read_db $input.odb
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -270,19 +270,24 @@ if {$electrical > 0} {
   error "$electrical slew or capacitance violations after the ECO, listed in $reports/8_eco_electrical.rpt"
 }
 
-# Hold on the extracted routes. The reroute of an upsized clock leaf moves
+# Timing on the extracted routes. The reroute of an upsized clock leaf moves
 # its arrival, which the hold repair before it cannot see. In run
 # release_1_2_leaves row 38's leaf came out about 16 ps earlier at FF and a
-# scan link from it missed hold by 6.4 ps. A first pass under zero hands its
-# database to a second pass (status 3, run_retry), which repairs it again.
+# scan link from it missed hold by 6.4 ps. The repairs also time the nets of
+# their new cells on wire-load models (EST-0027): in run release_1_2_rows a
+# slew buffer and an 86 ps hold buffer on front.d2[196]'s net took setup
+# from +4.1 to -17.1 ps at SS. A first pass under zero on either hands its
+# database to a second pass (status 3, run_retry), which repairs it again
+# with every net extracted.
+set setup_slack [sta::worst_slack -max -scene slow]
 set hold_slack [sta::worst_slack -min -scene fast]
-if {$hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0} {
   if {$second_pass} {
     file rename -force $::env(BUILD)/8_eco.odb $::env(BUILD)/8_eco_failed.odb
-    error [format "hold WNS %.1f ps at FF after the second pass" $hold_slack]
+    error [format "setup WNS %.1f ps at SS, hold WNS %.1f ps at FF after the second pass" $setup_slack $hold_slack]
   }
-  file rename -force $::env(BUILD)/8_eco.odb $hold_pass_input.odb
-  file rename -force $::env(BUILD)/8_eco.spef $hold_pass_input.spef
-  puts [format "hold WNS %.1f ps at FF after the first pass, which the next attempt repairs" $hold_slack]
+  file rename -force $::env(BUILD)/8_eco.odb $first_pass_output.odb
+  file rename -force $::env(BUILD)/8_eco.spef $first_pass_output.spef
+  puts [format "setup WNS %.1f ps at SS, hold WNS %.1f ps at FF after the first pass, which the next attempt repairs" $setup_slack $hold_slack]
   exit 3
 }
