@@ -449,7 +449,7 @@ Physical registers and throughput
      - 5
      - 2
 
-Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. At 46, independent pairs of a load and an ALU operation run at 1.75 a cycle with an LSU that answers in the next cycle. Independent pairs of a store and an ALU operation run at 1.33 a cycle at any count, since each pair needs three issue slots, the store's two halves and the ALU operation, and two slots issue a cycle. The ``test=workload`` run measures the rate on independent code as ``bench_sustained_ipc``, in loops that hold such pairs together with the loop's own instructions, and its floor and result are given under Test plan.
+Any count from 40 to 64 is accepted, but below 44 no register is left over those that renaming holds, so any wait in a queue drops the rate even on independent ALU code. We therefore use 44 to 64. A load or a divide holds its registers far longer, so on such code the count sets the window, and the rate falls below two. At 46, independent pairs of a load and an ALU operation run at 1.78 a cycle with an LSU that answers in the next cycle. Independent pairs of a store and an ALU operation run at 1.33 a cycle at any count, since each pair needs three issue slots, the store's two halves and the ALU operation, and two slots issue a cycle. The ``test=workload`` run measures the rate on independent code as ``bench_sustained_ipc``, in loops that hold such pairs together with the loop's own instructions, and its floor and result are given under Test plan.
 
 The plan was 48, to be moved toward whichever count brings the first synthesis nearest 50,000 cells. The flow's synthesis gave 66,688 cells at 48 (run ``synth_phys48`` in runs/), so every count in range lies above 50,000 and the smallest is nearest. At 44, though, the ``test=latency`` run, which keeps divides in flight while it times loads, measured an issue latency of 19 cycles, far over the limit, because D2 waited for free registers (run ``phys_regs``). At 45 and 46 it measured the pipeline's three cycles, as at 48. We use 46, one register above the smallest count that meets the latency limit, and each register saved from 48 is about 140 cells.
 
