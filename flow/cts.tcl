@@ -194,6 +194,11 @@ puts "Register rows: $rows rebuilt, $removed_buffers builder's buffers removed, 
 # gets a second BUFx12, fed from the same net, for one half of them. The
 # builder's leaves of clk and clk_regs (clkbuf_leaf_*) are taken too: one of
 # 30 flops over 61 um reached 74.4 ps at TT (run release_1_2_split).
+# A leaf is also taken where a flop's clock slew at SS on placement wires is
+# over LEAF_SPLIT_SLEW_PS. Two bypass-queue leaves of 21 flops spanned 39.4
+# and 39.8 um, had 56.6 and 55.3 ps here, and one reached 70.1 ps at TT
+# once routed (run release_1_2_slew).
+estimate_parasitics -placement
 set split_leaves 0
 set moved_leaves 0
 foreach inst [$block getInsts] {
@@ -220,8 +225,16 @@ foreach inst [$block getInsts] {
   set xs [lsort -integer [concat $driver_x [lmap sink $sinks {lindex $sink 1}]]]
   set ys [lsort -integer [concat $driver_y [lmap sink $sinks {lindex $sink 2}]]]
   set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-  if {$span <= $::env(LEAF_SPLIT_SPAN)} {
+  set worst_slew 0
+  foreach sink $sinks {
+    set slew [get_property [get_pins [[[lindex $sink 0] getInst] getName]/CLK] slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  if {$span <= $::env(LEAF_SPLIT_SPAN) && $worst_slew <= $::env(LEAF_SPLIT_SLEW_PS)} {
     continue
+  }
+  if {$span <= $::env(LEAF_SPLIT_SPAN)} {
+    puts [format "%s: %d flops over %.1f um, clock slew %.1f ps at SS" [$inst getName] [llength $sinks] $span $worst_slew]
   }
   if {[llength $sinks] <= $::env(LEAF_SPLIT_SINKS)} {
     $inst setLocation {*}[centroid $sinks]
