@@ -1,6 +1,9 @@
 DESIGN := wattrelos
 BUILD ?= build/$(DESIGN)
-THREADS ?= 8
+# Results differ with the thread count from the scan stage on, where one
+# flop came out mirrored otherwise (run release_1_2_slew), so the records
+# are made at this count
+THREADS ?= 12
 CLOCK_PERIOD_PS := 1250
 PYTHON ?= python3
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
