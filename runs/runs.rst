@@ -33,6 +33,7 @@ release_1_2         sign-off A and B +0.6      0      +10.3    0            0   
 release_1_2_split   sign-off A       +12.1     0      +9.2     0            0     10,190     A fails clock slew; B round out of memory
 release_1_2_leaves  sign-off A and B +16.3     0      +9.7     0            0     10,193     both fail clock slew at row 45; ECO rules
 release_1_2_rows    sign-off A and B +12.6     0      +10.2    0            0     10,249     eight row leaves; ECO repeats on setup
+release_1_2_slew    sign-off A and B +14.0     0      +9.6     0            0     10,247     slow leaves split; twelve threads
 =================== ================ ========= ====== ======== ============ ===== ========== =======================================
 
-The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded. Those of ``backend_signoff`` are sign-off's on the routed database, and its DRC figure is the markers that sign-off's router check found. The figures of ``eco_b_dry`` are against the B stepping's 1.20 ns on run ``backend_signoff``'s database, not routed. Those of ``closure_route`` are after the scan stage's repair, before global route, and those of ``closure_td`` at global route. The cell areas of ``closure_pad`` and ``closure_leaves`` are sign-off's ``cell_area_um2``, and their timing figures sign-off's on the final database. Those of ``eco_b_round1`` are sign-off's against 1.20 ns on the B database built from run ``closure_leaves``. Those of ``eco_reroute`` are the ECO stage's own on run ``closure_leaves``'s routed database, and its DRC figure is the violations of sign-off's routing check. Those of ``release`` are the A stepping's at sign-off; the B stepping's are those of ``eco_b_round1`` again. Those of ``eco_steps`` are the A stepping's at sign-off; the B stepping's are +17.6 ps and +10.0 ps against 1.20 ns. Those of ``tree_1_1`` are the global-route stage's in run ``release_1_1``. Those of ``release_1_1`` are the A stepping's at sign-off, which failed only its electrical check; the B stepping's are +18.1 ps and +10.6 ps against 1.20 ns. Those of ``release_1_1_signoff`` are the A stepping's at sign-off; the B stepping's are +18.1 ps and +10.5 ps against 1.20 ns. Those of ``release_1_2`` are the A stepping's at sign-off, after the ECO stage of commit 7cc11c6 was run by hand on the routed A database; the B stepping's are -23.9 ps and +8.2 ps against 1.20 ns, and B's sign-off fails on that setup slack. Those of ``release_1_2_split`` are the A stepping's at sign-off, which failed on clock slew at TT; its B round did not finish. Those of ``release_1_2_leaves`` are the A stepping's at the sign-off of its first build, which failed on clock slew at TT; the B stepping's are +20.2 ps and +9.2 ps against 1.20 ns. Those of ``release_1_2_rows`` are the A stepping's at sign-off; the B stepping's are +15.9 ps and +10.3 ps against 1.20 ns, and both sign-offs are open only on the rate goal.
+The cell area of ``place_phys46`` is the synthesized area; the placed design adds port buffers, repair buffers and taps to it. The timing figures of ``backend_full`` are those at global route, since detailed routing had not ended when it was recorded. Those of ``backend_signoff`` are sign-off's on the routed database, and its DRC figure is the markers that sign-off's router check found. The figures of ``eco_b_dry`` are against the B stepping's 1.20 ns on run ``backend_signoff``'s database, not routed. Those of ``closure_route`` are after the scan stage's repair, before global route, and those of ``closure_td`` at global route. The cell areas of ``closure_pad`` and ``closure_leaves`` are sign-off's ``cell_area_um2``, and their timing figures sign-off's on the final database. Those of ``eco_b_round1`` are sign-off's against 1.20 ns on the B database built from run ``closure_leaves``. Those of ``eco_reroute`` are the ECO stage's own on run ``closure_leaves``'s routed database, and its DRC figure is the violations of sign-off's routing check. Those of ``release`` are the A stepping's at sign-off; the B stepping's are those of ``eco_b_round1`` again. Those of ``eco_steps`` are the A stepping's at sign-off; the B stepping's are +17.6 ps and +10.0 ps against 1.20 ns. Those of ``tree_1_1`` are the global-route stage's in run ``release_1_1``. Those of ``release_1_1`` are the A stepping's at sign-off, which failed only its electrical check; the B stepping's are +18.1 ps and +10.6 ps against 1.20 ns. Those of ``release_1_1_signoff`` are the A stepping's at sign-off; the B stepping's are +18.1 ps and +10.5 ps against 1.20 ns. Those of ``release_1_2`` are the A stepping's at sign-off, after the ECO stage of commit 7cc11c6 was run by hand on the routed A database; the B stepping's are -23.9 ps and +8.2 ps against 1.20 ns, and B's sign-off fails on that setup slack. Those of ``release_1_2_split`` are the A stepping's at sign-off, which failed on clock slew at TT; its B round did not finish. Those of ``release_1_2_leaves`` are the A stepping's at the sign-off of its first build, which failed on clock slew at TT; the B stepping's are +20.2 ps and +9.2 ps against 1.20 ns. Those of ``release_1_2_rows`` are the A stepping's at sign-off; the B stepping's are +15.9 ps and +10.3 ps against 1.20 ns, and both sign-offs are open only on the rate goal. Its tree, scan and global-route stages ran on four threads, so a clean build does not make its layout. Those of ``release_1_2_slew`` are the A stepping's at sign-off; the B stepping's are +16.3 ps and +9.6 ps against 1.20 ns, and both sign-offs are open only on the rate goal.
